@@ -1,0 +1,19 @@
+# top-level make; the flow and tool fragments are included below
+
+SHELL       := /bin/bash
+ROOT        := $(abspath .)
+BUILD       ?= build
+PYTHON      ?= python3
+
+LANE_FILES  = $(shell $(PYTHON) scripts/design_files.py designs/upl_lane.json files)
+TOP_FILES   = $(shell $(PYTHON) scripts/design_files.py designs/upl_top.json files)
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "targets: sim lint model synth place early eqcheck floorplan-check signoff"
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk

@@ -1,0 +1,79 @@
+{
+  "top": "upl_top",
+  "files": [
+    "rtl/upl_sram.sv",
+    "rtl/upl_clock_gate.sv",
+    "rtl/upl_bank_sched.sv",
+    "rtl/upl_crossbar.sv",
+    "rtl/upl_capture.sv",
+    "rtl/upl_lane_ctrl.sv",
+    "rtl/upl_correlator.sv",
+    "rtl/upl_search.sv",
+    "rtl/upl_checker.sv",
+    "rtl/upl_tracker.sv",
+    "rtl/upl_lane.sv",
+    "rtl/upl_sync.sv",
+    "rtl/upl_clamp.sv",
+    "rtl/upl_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "upl_top_tb",
+    "files": [
+      "tb/upl_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/upl_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/upl_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "search_pairs_per_correlator",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - P = 20 at 100% valid: the checker reads words 0 and 1 in every cycle, and the tracker never gets those banks, so the lane never relocks after a slip.
+     - high
+     - The checker keeps buffer words 0 to 2 in registers and reads at most one word per checked word. The tracker works on stored live words and may fetch its two words in different cycles.
+     - top ``slips``; lane ``slips``
+   * - R2
+     - SNAPSHOT, then the low counter word read in the next transfer, returns a torn 48-bit value.
+     - high
+     - A done toggle clears SNAP_BUSY, and snapshot reads wait while it is set.
+     - top ``ahb``
+   * - R3
+     - Two setting writes to one lane in consecutive transfers: the second changes inside the first update's load window.
+     - medium
+     - A setting write waits while that lane's previous update is in flight.
+     - top ``ahb``
+   * - R4
+     - A byte read followed by a pipelined command write: with a one-cycle ERROR the master cannot cancel the command.
+     - medium
+     - Two-cycle ERROR; all other transfers zero-wait except the listed wait states.
+     - top ``ahb``
+   * - R5
+     - A write in the first cycle after ``hresetn`` is lost, and a command during a lane's power-up reset is dropped with OKAY.
+     - high
+     - The ``hclk`` logic is reset directly by ``hresetn``. A command to a lane that is not READY gets ERROR.
+     - top ``resets``, ``power``
+   * - R6
+     - Registering ``scan_en`` at the partition pin lets chain data stop the shift clock at clock gates.
+     - high
+     - ``scan_en`` drives its own buffer tree to the clock gates' test enables.
+     - scan shift simulation through every chain (not yet built)
+   * - R7
+     - THRESHOLD = 4 with one capture error at bit 100 of a P = 1,000 stream learns the wrong bit into the pattern.
+     - medium
+     - The lane reports M(P), and CHECK on a pattern with M(P) above 0 is refused with PATTERN_ERRORS.
+     - top ``threshold``; lane ``threshold``
+   * - R8
+     - P = 1,000 with a 512-bit 1010 preamble: a probe from the preamble locks to a wrong phase.
+     - high
+     - A phase is accepted only when exactly one candidate fits a whole block of 16 live words, and is confirmed on a second block.
+     - top ``patterns``; lane ``patterns``
+   * - R9
+     - Search at L = 1: the crossbar select is one cycle ahead of the SRAM data.
+     - medium
+     - Each read's requester and tag travel with it through the SRAM stage.
+     - top ``patterns`` (periods 1 to 8); lane ``patterns``
+   * - R10
+     - P = 32,768 with a slip of -1 bit was found only in the tracker's last step.
+     - medium
+     - Every acquisition runs a full round, so forward and backward slips take the same bounded time.
+     - top ``slips``; lane ``slips``
+   * - R11
+     - A central read multiplexer needs about 750 wires across the 12 um north channel.
+     - high
+     - Each lane's register array has its own read multiplexer, with a registered address broadcast and an AND-OR read chain.
+     - top global route with no overflow in the north channel (not yet run)
+   * - R12
+     - A clock trunk from the centre gives about 130 ps of skew between lanes.
+     - medium
+     - An equal-length binary tree, about 448 um to every lane driver.
+     - top clock tree and flat timing (not yet run)
+   * - R13
+     - SRAM power counted twice (5.8 mW per macro).
+     - medium
+     - Each macro draws 3 mW in all: 2.8 mW from its Liberty and 0.2 mW added.
+     - lane power report (not yet run)
+   * - R14
+     - VDD bumps cannot stand over 10 um channels on a 50 um grid.
+     - low
+     - VDD bumps only in the row over the north channel.
+     - top IR-drop run on VDD (not yet run)
+   * - C1
+     - A square wave of 128 ones and 128 zeros (P = 256): every single-word probe matches about 65 phases, so a unique match on one word never happens and the check never starts.
+     - high
+     - Candidates are tested against a block of 16 live words (1,024 bits, more than the period), and successive blocks step through every word position of the pattern.
+     - top ``patterns``; lane ``patterns``
+   * - C2
+     - LAG_MAX written, then ``rst_core_n`` alone: the shadow returns to its reset value while software still reads the written value. With ``hresetn`` alone the reverse. A setting write during ``rst_core_n`` gets OKAY and is lost.
+     - high
+     - After a reset of either domain every settings group is loaded again before READY rises. Setting, PRELOAD, SNAPSHOT and command writes get ERROR while CORE_RESET is set.
+     - top ``resets``
+   * - C3
+     - The 48-bit bit counter fills after about 73 minutes at 64 Gbit/s, and its behaviour then was not defined.
+     - medium
+     - Both counters wrap modulo 2^48 and set a sticky WRAP flag, which SNAPSHOT copies. CLEAR loads PRELOAD, so a test can start near 2^48.
+     - top ``counters``

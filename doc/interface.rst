@@ -1,0 +1,478 @@
+Interface
+=========
+
+Aspidiske-UPL is seen at two levels. The top level, ``upl_top``, is the block that chip integration places. The lane partition, ``upl_lane``, is hardened once and placed eight times inside it. Every figure on this page is a requirement that verification can check.
+
+All times count rising edges of the named clock. "Cycle" alone means a ``clk_core`` cycle.
+
+Top-level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - function
+   * - ``clk_core``
+     - in
+     -
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - async
+     - core reset, active low, synchronized inside
+   * - ``hclk``
+     - in
+     -
+     - AHB-Lite clock, 250 MHz, asynchronous to ``clk_core``
+   * - ``hresetn``
+     - in
+     - ``hclk``
+     - AHB-Lite reset, active low, asserted and released on ``hclk``
+   * - ``gb_valid[7:0]``
+     - in
+     - ``clk_core``
+     - lane k's gearbox word is valid in this cycle
+   * - ``gb_data[511:0]``
+     - in
+     - ``clk_core``
+     - lane k's word is bits 64k+63 to 64k; bit 64k is the first in time
+   * - ``pb_lock[7:0]``
+     - out
+     - ``clk_core``
+     - lane k is locked (``res_lock`` of the lane through its clamp)
+   * - ``pb_err_valid[7:0]``
+     - out
+     - ``clk_core``
+     - lane k checked one word in this cycle (``res_valid``)
+   * - ``pb_err[7:0]``
+     - out
+     - ``clk_core``
+     - that word had at least one bit error (``res_err``)
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
+     - in
+     - ``hclk``
+     - AHB-Lite slave inputs; ``hburst``, ``hprot`` and ``hmastlock`` are not used
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     - ``hclk``
+     - AHB-Lite slave outputs
+   * - ``scan_en``
+     - in
+     -
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     -
+     - 1 during any scan test; makes the clamps transparent
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     -
+     - chains 0 to 7 are ``clk_core`` chains through all eight lanes; chains 8 and 9 hold the ``hclk`` registers
+
+In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored. The RTL drives ``scan_out`` to 0 until the chains are stitched.
+
+Lane partition ports
+--------------------
+
+Every port of ``upl_lane`` except ``clk_core`` and the scan ports is registered next to its pin inside the partition. An input is therefore acted on one cycle after it is sampled, and an output changes only on a clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - port
+     - dir
+     - function
+   * - ``clk_core``
+     - in
+     - the partition's only clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, active low, driven by the top's power control
+   * - ``gb_valid``, ``gb_data[63:0]``
+     - in
+     - gearbox word and its valid; bit 0 is the first in time
+   * - ``cfg_lag_min[15:0]``, ``cfg_lag_max[15:0]``, ``cfg_threshold[15:0]``
+     - in
+     - period search settings
+   * - ``cfg_tolerance[6:0]``, ``cfg_lock_words[7:0]``, ``cfg_slip_words[7:0]``, ``cfg_slip_bits[6:0]``
+     - in
+     - tracker and lock settings
+   * - ``cmd_learn``, ``cmd_check``, ``cmd_stop``
+     - in
+     - one-cycle commands
+   * - ``res_valid``
+     - out
+     - one checked word in this cycle
+   * - ``res_err``, ``res_err_bits[6:0]``
+     - out
+     - that word had an error, and its number of bit errors (0 to 64)
+   * - ``res_lock``
+     - out
+     - lock state
+   * - ``sts_state[2:0]``, ``sts_code[2:0]``
+     - out
+     - lane state and last status code (tables below)
+   * - ``sts_period[15:0]``, ``sts_min_count[15:0]``
+     - out
+     - period P found by the last search and its mismatch count M(P)
+   * - ``sts_search_cycles[23:0]``
+     - out
+     - length of the last search in cycles, saturating
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, in, out
+     - scan; eight chains
+
+Every lane output reaches the top through a clamp. All clamps hold their output at 0.
+
+Lane states and codes
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sts_state``
+     - name
+     - meaning
+   * - 0
+     - IDLE
+     - no pattern, nothing running
+   * - 1
+     - CAPTURE
+     - writing the next 1,024 valid words into the capture buffer
+   * - 2
+     - SEARCH
+     - period search running
+   * - 3
+     - LEARNED
+     - a pattern of period P is held
+   * - 4
+     - CHECK
+     - tracking and checking the live stream
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sts_code``
+     - name
+     - set when
+   * - 0
+     - NONE
+     - reset, or a LEARN command
+   * - 1
+     - FOUND
+     - a search ended with a period
+   * - 2
+     - NO_PERIOD
+     - a search ended without a period, or its lag range was empty
+   * - 3
+     - NO_PATTERN
+     - CHECK refused: no pattern is held
+   * - 4
+     - PATTERN_ERRORS
+     - CHECK refused: the pattern has M(P) above 0
+   * - 5
+     - STOPPED
+     - a STOP command ended a capture, search or check
+
+Commands and their outcome in each state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - IDLE
+     - CAPTURE, SEARCH
+     - LEARNED
+     - CHECK
+   * - LEARN
+     - CAPTURE
+     - CAPTURE, restarted
+     - CAPTURE
+     - CAPTURE
+   * - CHECK
+     - refused, NO_PATTERN
+     - refused, NO_PATTERN
+     - CHECK if M(P) = 0, else refused, PATTERN_ERRORS
+     - ignored
+   * - STOP
+     - ignored
+     - IDLE, STOPPED
+     - ignored
+     - LEARNED, STOPPED
+
+LEARN sets the code to NONE and the period and minimum count to 0. If commands arrive in one cycle, LEARN is taken before CHECK and CHECK before STOP, and only one is taken. A refused command leaves the state unchanged.
+
+Result timing
+-------------
+
+The error latency is the number of ``clk_core`` cycles from the cycle in which a word is at ``gb_data`` with its valid high to the cycle in which ``pb_err_valid`` and ``pb_err`` show that word's result. It is fixed at 5 in this design, against a limit of 7: one cycle each for the input register, three checker stages and the output register. The top adds only clamps and buffers. ``pb_err_valid`` is high for exactly one cycle for each checked word, in the order in which the words arrived.
+
+AHB-Lite slave
+--------------
+
+The slave runs on ``hclk`` and is reset by ``hresetn`` directly, so a transfer in the first cycle after ``hresetn`` rises is served. It takes an address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only single 32-bit aligned transfers are supported (``hsize`` = 2, ``haddr[1:0]`` = 0). Bursts are served as a sequence of single transfers.
+
+A transfer ends in one of three ways:
+
+- OKAY with no wait state. This is the normal case.
+- OKAY after wait states, only in the cases of the table below.
+- ERROR, in two cycles: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` and ``hresp`` high. An address phase offered in the first ERROR cycle is not taken, because ``hready`` is low then. A write that ends in ERROR changes nothing.
+
+.. list-table:: Wait states and ERROR
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - transfer
+     - outcome
+     - rule
+   * - ``hsize`` other than 2, or ``haddr[1:0]`` other than 0
+     - ERROR
+     - any address, read or write
+   * - write with a command bit to COMMAND of lane k, lane k not READY
+     - ERROR
+     - nothing is sent to the lane
+   * - write to a setting of lane k, to PRELOAD, or to SNAPSHOT, while the ``clk_core`` side is in reset (STATUS.CORE_RESET = 1)
+     - ERROR
+     - the write would be lost in the crossing
+   * - write to a setting of lane k while lane k's previous setting update is in flight
+     - wait
+     - the write completes once the update has been loaded in ``clk_core``
+   * - write to PRELOAD while the previous PRELOAD update is in flight
+     - wait
+     - as for lane settings
+   * - write with a command bit to COMMAND of lane k while lane k's previous command is in flight
+     - wait
+     - commands are never merged or dropped
+   * - write to SNAPSHOT while SNAP_BUSY = 1
+     - wait
+     - the second snapshot starts after the first has ended
+   * - read of a counter snapshot register while SNAP_BUSY = 1
+     - wait
+     - the read never returns a copy in progress
+
+A transfer that meets an ERROR rule is answered with ERROR even if a wait rule also applies. An update, command or snapshot is in flight for at most 3 ``hclk`` cycles plus 3 ``clk_core`` cycles, so a wait lasts at most 4 ``hclk`` cycles at the nominal clocks. Reads of addresses that hold no register return 0 with OKAY, and writes to them or to read-only registers are ignored with OKAY. Write-pulse registers read as 0.
+
+Register map
+------------
+
+Addresses are byte addresses. Fields not listed read as 0 and ignore writes.
+
+Global group
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 28 10 28
+
+   * - address
+     - register
+     - access
+     - field
+     - reset
+     - function
+   * - 0x000
+     - ID
+     - RO
+     - [31:0]
+     - 0x55504C31
+     - block identifier
+   * - 0x004
+     - CONFIG
+     - RO
+     - [7:0] LANES, [15:8] CORRELATORS
+     - 8, N_CORR
+     - lanes, and correlators per lane
+   * - 0x008
+     - POWER
+     - RW
+     - [0] CLAMP_EN, [1] LANE_RST
+     - 1, 1
+     - clamp request, lane reset request
+   * - 0x00C
+     - STATUS
+     - RO
+     - [0] SNAP_BUSY, [1] CORE_RESET, [2] CLAMP_ACTIVE, [15:8] READY
+     - 0, 1, 1, 0
+     - see below
+   * - 0x010
+     - SNAPSHOT
+     - WP
+     - [0] SNAP
+     - 0
+     - writing 1 copies all counters of all lanes
+   * - 0x014
+     - PRELOAD_LO
+     - RW
+     - [31:0]
+     - 0
+     - bits 31 to 0 of the value that CLEAR loads
+   * - 0x018
+     - PRELOAD_HI
+     - RW
+     - [15:0]
+     - 0
+     - bits 47 to 32 of that value
+
+STATUS fields:
+
+- SNAP_BUSY is set by an accepted SNAPSHOT write and cleared when the copy has been made in ``clk_core`` and that has been seen in ``hclk``.
+- CORE_RESET is 1 while the ``clk_core`` side is in reset, as seen through a synchronizer.
+- CLAMP_ACTIVE is 1 while the clamps hold the lane outputs, as seen through a synchronizer. It is 0 in test mode.
+- READY[k] is 1 when lane k is out of reset and its settings have been loaded since the last reset of either clock domain.
+
+Lane arrays
+~~~~~~~~~~~
+
+Lane k (0 to 7) starts at 0x100 + 0x40 * k. Offsets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 30 10 28
+
+   * - offset
+     - register
+     - access
+     - field
+     - reset
+     - function
+   * - 0x00
+     - LAG_MIN
+     - RW
+     - [15:0]
+     - 1
+     - smallest lag searched; 0 counts as 1
+   * - 0x04
+     - LAG_MAX
+     - RW
+     - [15:0]
+     - 32768
+     - largest lag searched; values above 32768 count as 32768
+   * - 0x08
+     - THRESHOLD
+     - RW
+     - [15:0]
+     - 0
+     - largest M(L) that ends the search
+   * - 0x0C
+     - TRACK
+     - RW
+     - [6:0] TOLERANCE, [15:8] LOCK_WORDS, [23:16] SLIP_WORDS, [30:24] SLIP_BITS
+     - 2, 16, 4, 8
+     - tracker and lock settings
+   * - 0x10
+     - COMMAND
+     - WP
+     - [0] LEARN, [1] CHECK, [2] STOP, [3] CLEAR
+     - 0
+     - lane commands; CLEAR loads both counters with PRELOAD
+   * - 0x14
+     - STATE
+     - RO
+     - [2:0] STATE, [6:4] CODE, [8] LOCK, [9] READY
+     - 0
+     - lane state, last code, lock, READY[k]
+   * - 0x18
+     - PERIOD
+     - RO
+     - [15:0]
+     - 0
+     - P from the last search
+   * - 0x1C
+     - MIN_COUNT
+     - RO
+     - [15:0]
+     - 0
+     - M(P) from the last search
+   * - 0x20
+     - SEARCH_CYCLES
+     - RO
+     - [23:0]
+     - 0
+     - cycles spent in the last search
+   * - 0x24
+     - BITS_LO
+     - RO
+     - [31:0]
+     - 0
+     - snapshot of the bit counter, bits 31 to 0
+   * - 0x28
+     - BITS_HI
+     - RO
+     - [15:0] count bits 47 to 32, [31] WRAP
+     - 0
+     - snapshot, upper bits and wrap flag
+   * - 0x2C
+     - ERRORS_LO
+     - RO
+     - [31:0]
+     - 0
+     - snapshot of the error counter, bits 31 to 0
+   * - 0x30
+     - ERRORS_HI
+     - RO
+     - [15:0] count bits 47 to 32, [31] WRAP
+     - 0
+     - snapshot, upper bits and wrap flag
+
+A COMMAND write with no bit set is ignored with OKAY. With several of LEARN, CHECK and STOP set, the lane takes only the first in that order. CLEAR may be combined with any of them.
+
+STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports, carried to ``hclk`` as one group, so a read never mixes two lane states. A status change reaches these registers within 4 ``hclk`` cycles plus 4 ``clk_core`` cycles. While the clamps are active they read the clamp value, 0. LOCK follows ``res_lock`` through a synchronizer.
+
+Settings
+--------
+
+Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The lane samples its shadow settings in every cycle. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search, the TRACK fields at once.
+
+After a reset of either clock domain, every group is loaded again from its ``hclk`` registers before READY rises, so the settings in use always equal the registers that software reads.
+
+Counters
+--------
+
+Each lane has a 48-bit bit counter and a 48-bit error counter in ``clk_core``, on the always-on supply. In each cycle with ``res_valid`` of the lane at the top (after its clamp), the bit counter adds 64 and the error counter adds ``res_err_bits``. Both count modulo 2^48. A carry out of bit 47 sets that counter's sticky WRAP flag.
+
+CLEAR, a lane command, loads both counters of that lane with PRELOAD and clears both WRAP flags. SNAPSHOT copies all sixteen counters and their WRAP flags in one ``clk_core`` cycle. Where these meet in one cycle, the outcome is:
+
+- increment and CLEAR: CLEAR wins and that cycle's word is not counted.
+- increment and SNAPSHOT: the snapshot holds the count before that cycle's word.
+- CLEAR and SNAPSHOT: the snapshot holds the count before the CLEAR.
+- a carry out of bit 47 and SNAPSHOT: the snapshot's WRAP flag is the one before that cycle.
+
+Counters and snapshots are reset by ``rst_core_n`` and keep their values while the lanes are powered down.
+
+Power control
+-------------
+
+CLAMP_EN and LANE_RST are set at reset. Both reach ``clk_core`` through synchronizers. While LANE_RST is 1, and for 64 more cycles after it has been seen as 0, every lane is held in reset. The clamps are active while CLAMP_EN is 1 or a lane is held in reset, and never in test mode. READY falls while a lane is held in reset.
+
+Software powers the lanes down by writing CLAMP_EN = 1 and LANE_RST = 1, reading STATUS until CLAMP_ACTIVE = 1, and then having VDDL turned off. After VDDL is back, it writes POWER = 0 and waits for READY. The top's outputs and counters never depend on VDDL while CLAMP_ACTIVE = 1.
+
+Requests on one resource
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - meeting
+     - outcome
+   * - setting write while that lane's update is in flight
+     - the write waits; the lane then works with the last value written
+   * - SNAPSHOT while SNAP_BUSY
+     - the write waits, then starts a new snapshot
+   * - snapshot and counter increment or CLEAR in one cycle
+     - as listed under Counters
+   * - command to a lane that is not READY
+     - ERROR; nothing is sent
+   * - two commands to one lane
+     - the second waits until the first has been delivered; both take effect in order
+   * - checker and tracker read requests for one capture-buffer bank
+     - the checker wins; the tracker waits and never delays a checked word
+   * - capture write and any read in one bank
+     - cannot happen: learning and checking never run together in one lane
+   * - ``rst_core_n`` and a transfer
+     - setting, PRELOAD, SNAPSHOT and command writes get ERROR while CORE_RESET = 1; reads are served

@@ -1,0 +1,240 @@
+Aspidiske-UPL specification
+===========================
+
+Aspidiske-UPL is the user-pattern learner of an eight-lane BERT ASIC. Each lane learns an unknown repeating bit stream from the SerDes gearbox, finds the stream's period, and then checks every live bit against the learned pattern. Errors are counted in 48-bit counters that software reads over AHB-Lite.
+
+The block is built in ASAP7 at 1.0 GHz as a strip between the SerDes row (south) and the pattern block (north). The eight lanes are one hardened partition, ``upl_lane``, placed eight times on the switched supply VDDL. The top level, ``upl_top``, is on the always-on supply VDD and holds the AHB-Lite slave, the counters, the clock-domain crossings and the isolation clamps. Ports, registers and their timing are given in the interface document (Interface). This document gives the function, the structure and the budgets.
+
+Lane function
+-------------
+
+Capture buffer
+~~~~~~~~~~~~~~
+
+A lane holds 65,536 bits as 1,024 words of 64 bits in four banks of 256 words. Word w lies in bank w mod 4 at row w / 4 (integer division). Bit j of the buffer is bit j mod 64 of word j / 64, so bit 0 of a word is the earliest bit in time. Each bank is one 256x64 single-port SRAM (``fakeram_256x64``) behind the wrapper ``upl_sram``. A bank serves one read or one write in a cycle.
+
+Learning
+~~~~~~~~
+
+LEARN starts a capture. The lane writes the next 1,024 words that arrive with ``gb_valid`` high into words 0 to 1,023 in arrival order and then starts the period search.
+
+For a lag L the mismatch count is
+
+   M(L) = number of j in 0 to 32,767 for which bit j differs from bit j + L.
+
+The search takes the settings LAG_MIN, LAG_MAX and THRESHOLD at its start, with LAG_MIN = 0 read as 1 and LAG_MAX above 32,768 read as 32,768. The period P is the smallest L from LAG_MIN to LAG_MAX with M(L) at most THRESHOLD. The lane reports P and M(P) and goes to LEARNED with code FOUND. If no lag qualifies, or LAG_MIN is above LAG_MAX, the lane goes to IDLE with code NO_PERIOD.
+
+The pattern is bits 0 to P - 1 of the buffer. M(P) above 0 means that the capture holds bit errors, which would be learned into the pattern, so a CHECK command on such a pattern is refused with PATTERN_ERRORS and the stream must be captured again.
+
+Note that P is a multiple of the stream's true period if LAG_MIN is above the true period. Such a pattern cannot lock, because every live word then fits several phases (see Tracking).
+
+Search engine
+~~~~~~~~~~~~~
+
+The lane has N_CORR correlators (parameter, 4 to 12; 12 in this design). Lags are searched in groups of N_CORR consecutive lags L0 to L0 + N_CORR - 1, starting with L0 = LAG_MIN. A group streams the 512 reference words 0 to 511 and the lagged words from L0 / 64 onward, one of each per cycle. The lagged window is three words wide and is funnel-shifted once per cycle by L0 mod 64, and correlator k takes its 64 bits at offset k in the shifted window, so it compares the reference word with bits 64r + L0 + k onward. Each correlator XORs its 64 pairs, counts the ones in a pipelined adder tree and accumulates a 16-bit count.
+
+After the last word of a group, the lowest lag of the group whose count is at most THRESHOLD ends the search. Otherwise the next group starts at L0 + N_CORR. In the last group, correlators whose lag lies above LAG_MAX are masked. No read goes past word 1,023; window bits beyond it are read as 0 and are used by no unmasked correlator.
+
+The two streams read two banks in each cycle. The reference stream runs one or two words ahead through a small FIFO, chosen for each group so that the two streams never address the same bank in one cycle. The search runs alone in the lane, so it is never delayed by another requester. A group takes at most 530 cycles, that is 514 lagged words, the FIFO lead and the adder-tree drain. The search therefore compares at least 512 x 64 x N_CORR / 530, or 97% of 64 x N_CORR, pairs per cycle. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.45 M cycles.
+
+Checking
+~~~~~~~~
+
+In CHECK the lane compares every live word with the pattern at the live stream's phase. Because the captured stream repeats, the 64 expected bits at phase ph (0 to P - 1) are buffer bits ph to ph + 63, and the phase of the next word is (ph + 64) mod P. The checker keeps buffer words 0 to 2 in registers, loaded when CHECK starts. Every window after a wrap lies in them, so the checker reads at most one buffer word per checked word, and none while P is 128 or less. It reads two words only in the one cycle after a new phase has been taken over.
+
+The checker prefetches expected words a fixed distance of K = 8 words ahead of the live stream into a FIFO. Each valid live word removes one expected word and starts the fetch for the word K places later. The FIFO covers the read latency, so a live word never waits.
+
+The live word is XORed with its expected word. The result gives ``res_err`` (any bit wrong) and ``res_err_bits`` (the number of wrong bits, 0 to 64). ``res_valid`` is high for each live word from the first confirmed phase onward, in LOCKED state or not. Words before the first confirmed phase of a check are not counted.
+
+Tracking
+~~~~~~~~
+
+The tracker finds the phase of the live stream in the pattern, first when CHECK starts and again after a slip, while the checker goes on counting at the old phase. A live word matches phase c if it differs from the window at c in at most TOLERANCE bits.
+
+1. The tracker stores a block of B = 16 consecutive valid live words. Word i of the block lies at phase c + 64 i mod P if word 0 lies at c.
+2. It scans every candidate phase c from 0 to P - 1, 16 candidates per step, against word 0. Each step reads a window of two buffer words, which it may fetch in different cycles.
+3. For each candidate that matches word 0, it tests words 1 to 15 at their phases. A candidate that matches all 16 words fits the block.
+4. At the end of a round over all P candidates, exactly one fitting candidate is accepted. With no fitting candidate, or more than one, the tracker takes a new block and starts again.
+5. An accepted phase is confirmed on a second block of 16 live words taken after the round, at the phases predicted from the first. If all 16 match, the phase is handed to the checker, else the tracker starts again.
+
+A block of 16 words covers 1,024 bits, so it spans the whole pattern for P up to 1,024, and a pattern that repeats a 64-bit stretch, or whose words all repeat (a slow square wave), has exactly one fitting phase. For longer patterns a block can fit more than one phase if a stretch of over 1,024 bits repeats. The next block is then taken 16 words later in the pattern than the previous one, counted modulo P / gcd(P, 64) words, so successive blocks step through every word position of the pattern.
+
+A round takes about P / 16 steps, that is 2,048 to 4,096 cycles at P = 32,768, plus the tests of matching candidates. Scanning, testing and confirming use stored words, so the tracker never needs a read in a fixed cycle and never delays the checker.
+
+The hand-over gives the checker the phase of the word K places after the next live word. The words already in the checker's FIFO are still checked at the old phase and the next word at the new one, with no word left unchecked.
+
+Lock and slip
+~~~~~~~~~~~~~
+
+The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checked words with no error. A slip is declared when SLIP_WORDS consecutive checked words each carry more than SLIP_BITS errors. The lock is then cleared and the tracker searches again while the checker keeps counting at the old phase. After the new phase is taken over, the lock rises again after LOCK_WORDS error-free words. A LOCK_WORDS or SLIP_WORDS of 0 is read as 1.
+
+Bank scheduler and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each requester presents, for each bank, a request with a row and a tag. The bank scheduler takes this cycle's requests and decides all four bank grants in one cycle. The grant returns to the requester in the same cycle, and the address, enable and write data are registered at the SRAM pins. The order of priority is:
+
+1. the checker, because it must keep up with live data;
+2. capture writes;
+3. the tracker;
+4. the search streams.
+
+Learning and checking never run together in one lane, so the checker competes only with the tracker, and capture and search only with nothing. Each read's requester and tag travel with it through the SRAM stage. The crossbar registers each bank's read data with them at the SRAM's pins, so a read granted in cycle t returns in cycle t + 3 to the requester that made it.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cycles
+   * - input registers (gearbox, settings, commands)
+     - ``upl_lane``
+     - 1
+   * - lane control and status
+     - ``upl_lane_ctrl``
+     -
+   * - capture
+     - ``upl_capture``
+     - 1 to the bank pins
+   * - bank scheduler
+     - ``upl_bank_sched``
+     - 1 to the bank pins
+   * - bank crossbar
+     - ``upl_crossbar``
+     - SRAM + 1
+   * - search engine and correlators
+     - ``upl_search``, ``upl_correlator``
+     - 4 to 6
+   * - checker
+     - ``upl_checker``
+     - 3, fixed
+   * - tracker
+     - ``upl_tracker``
+     - background
+   * - output registers
+     - ``upl_lane``
+     - 1
+
+The error latency from ``gb_data`` to ``res_err`` is 5 cycles (Interface, Result timing).
+
+Top function
+------------
+
+The top holds, for every lane, a register array in ``hclk`` above the lane with its own read multiplexer, the settings shadows, the command crossing, the status crossing, the counters and the clamps. The AHB-Lite slave and the global group sit at the centre. The registered address is broadcast along the north channel, and the lanes' read data are combined in an AND-OR chain, so only 32 read wires reach the centre.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - direction
+     - scheme
+   * - settings (per lane, and PRELOAD)
+     - ``hclk`` to ``clk_core``
+     - held registers, loaded on a synchronized update toggle; acknowledged by a toggle
+   * - commands
+     - ``hclk`` to ``clk_core``
+     - held command code, delivered on a synchronized toggle as one-cycle pulses; acknowledged by a toggle
+   * - snapshot
+     - ``hclk`` to ``clk_core`` and back
+     - toggle; the done toggle clears SNAP_BUSY, and snapshot reads wait while it is set
+   * - lane status group
+     - ``clk_core`` to ``hclk``
+     - held copy and a synchronized toggle, acknowledged
+   * - LOCK, READY, CORE_RESET, CLAMP_ACTIVE
+     - ``clk_core`` to ``hclk``
+     - two-flop synchronizer
+   * - CLAMP_EN, LANE_RST
+     - ``hclk`` to ``clk_core``
+     - two-flop synchronizer
+   * - ``hresetn``
+     - to ``clk_core``
+     - two-flop reset synchronizer, resets the ``clk_core`` ends of every handshake
+   * - ``rst_core_n``
+     - to ``clk_core`` and ``hclk``
+     - two-flop reset synchronizer in each domain
+
+Synchronizers stand behind the wrapper ``upl_sync``.
+
+Resets
+------
+
+Every register is reset synchronously, because the kit's scan flip-flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 20 30
+
+   * - reset
+     - clears
+     - minimum length
+     - effect on the other domain
+   * - ``hresetn``
+     - the AHB-Lite slave, all ``hclk`` registers (settings to their reset values, POWER to CLAMP_EN = 1 and LANE_RST = 1)
+     - 4 ``hclk`` cycles
+     - its synchronized copy clears the ``clk_core`` ends of every handshake. LANE_RST = 1 then holds the lanes in reset. Every settings group is loaded again after it.
+   * - ``rst_core_n``
+     - all ``clk_core`` registers of the top: counters, snapshots, shadows, power control; and the lanes, through their reset
+     - 16 ``clk_core`` cycles and 4 ``hclk`` cycles, whichever is longer
+     - its synchronized copy clears the ``hclk`` ends of every handshake, sets CORE_RESET, and makes setting, PRELOAD, SNAPSHOT and command writes end in ERROR. Every settings group is loaded again after it.
+   * - lane reset (``rst_n``)
+     - the whole lane
+     - 64 ``clk_core`` cycles after LANE_RST is seen as 0
+     - READY[k] is 0 and the clamps are active while it lasts
+
+The minimum lengths cover the two-flop synchronizers into the other domain and the release of every handshake, with one cycle of margin in each. A reset shorter than its minimum length is not supported. No port accepts a transfer while the logic behind it is in reset: AHB-Lite transfers are served from the first ``hclk`` edge after ``hresetn`` rises, lane commands need READY, and the partition ignores its inputs during ``rst_n``.
+
+Power domains
+-------------
+
+VDDL feeds the eight lanes and is switched off by the board whenever no user pattern is in use. VDD feeds the top and stays on. Both run at 0.7 V. Every lane output passes a clamp (a kit AND2 gate behind the wrapper ``upl_clamp``) placed in the top's rows of the north channel, next to the lane's output pins. The clamp enable comes from the top's power control (Interface, Power control). The UPF in ``upf/`` describes both domains and the clamps.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``clk_core`` 1.0 ns, ``hclk`` 4.0 ns, asynchronous
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - ``learner_off`` (top)
+     - as ``func``
+     - as ``func``, and the clamp enable active
+   * - ``shift``
+     - ``clk_core`` and ``hclk`` at 10 ns on their ports
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. Timing is signed off at SS (0.63 V, 100 C) and FF, with 5% on-chip variation on cells and nets and 10% on the SRAMs, which have a typical view only. Full scan uses mux-D scan flip-flops in chains of one clock. The lane has eight chains. At the top, each ``clk_core`` chain runs through the same chain of all eight lanes in turn and through the clamps, and the ``hclk`` registers have chains of their own. Clock gates are the kit's ICG behind the wrapper ``upl_clock_gate``, with their test enable on ``scan_en``.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - figure
+   * - error latency, ``gb_data`` to ``pb_err``
+     - at most 7 cycles, fixed; 5 in this design
+   * - search rate
+     - at least 95% of 64 pairs per correlator per cycle
+   * - correlators per lane
+     - 4 to 12
+   * - gearbox inputs, pattern-block outputs, AHB-Lite
+     - 350 ps in, 550 ps out, 1.8 ns in and out, from the mean clock arrival
+   * - Vt
+     - LVT unrestricted, SLVT at most 28% of cells
+   * - static IR drop at the period-search power
+     - 0.6% in a lane and 1.8% at the top, 2.4% in all, which is 3% at 1.25 times that power
+   * - SRAM power
+     - 3 mW per macro in all (2.8 mW from its Liberty and 0.2 mW added); results that depend on it are estimates
+   * - cells
+     - lane 26,000, the top's own 14,000

@@ -1,0 +1,27 @@
+include = "signoff/upl_lane.limits.toml"
+design = "designs/upl_lane.json"
+
+[files]
+synth = "build/upl_lane/synth.v"
+def = "build/upl_lane/final.def"
+gds = "build/upl_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upl_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upl_lane_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+[power]
+workload = "test=workload"

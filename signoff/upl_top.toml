@@ -1,0 +1,32 @@
+include = "signoff/upl_top.limits.toml"
+design = "designs/upl_top.json"
+patience = 4
+
+[files]
+synth = "build/upl_top/synth.v"
+def = "build/upl_top/final.def"
+gds = "build/upl_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/upl_top_func.sdc"]
+
+[[mode]]
+name = "learner_off"
+sdc = ["constraints/upl_top_learner_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/upl_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
+
+[power]
+workload = "test=workload"
