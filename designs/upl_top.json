@@ -9,6 +9,8 @@
     "rtl/upl_lane_ctrl.sv",
     "rtl/upl_correlator.sv",
     "rtl/upl_search.sv",
+    "rtl/upl_popcount16.sv",
+    "rtl/upl_track_compare.sv",
     "rtl/upl_checker.sv",
     "rtl/upl_tracker.sv",
     "rtl/upl_lane.sv",

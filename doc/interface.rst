@@ -362,7 +362,7 @@ Lane k (0 to 7) starts at 0x100 + 0x40 * k. Offsets:
      - TRACK
      - RW
      - [6:0] TOLERANCE, [15:8] LOCK_WORDS, [23:16] SLIP_WORDS, [30:24] SLIP_BITS
-     - 2, 16, 4, 8
+     - 0, 16, 4, 8
      - tracker and lock settings
    * - 0x10
      - COMMAND

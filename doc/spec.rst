@@ -35,7 +35,7 @@ The lane has N_CORR correlators (parameter, 4 to 12; 12 in this design). Lags ar
 
 After the last word of a group, the lowest lag of the group whose count is at most THRESHOLD ends the search. Otherwise the next group starts at L0 + N_CORR. In the last group, correlators whose lag lies above LAG_MAX are masked. No read goes past word 1,023; window bits beyond it are read as 0 and are used by no unmasked correlator.
 
-The two streams read two banks in each cycle. The reference stream runs one or two words ahead through a small FIFO, chosen for each group so that the two streams never address the same bank in one cycle. The search runs alone in the lane, so it is never delayed by another requester. A group takes at most 530 cycles, that is 514 lagged words, the FIFO lead and the adder-tree drain. The search therefore compares at least 512 x 64 x N_CORR / 530, or 97% of 64 x N_CORR, pairs per cycle. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.45 M cycles.
+The two streams read two banks in each cycle. Lagged word L0 / 64 + s is read in slot s of the group, and reference word r in slot r + 2, or in slot r + 1 when (L0 / 64) mod 4 is 2, so the two reads never address the same bank. The search runs alone in the lane, so it is never delayed by another requester. A group takes 514 slots, and the next group's reads start in the slot after the last one while the previous group's counts are still being summed and compared. If that group finds the period, the later group is cancelled. The search therefore compares 512 x 64 x N_CORR / 514 pairs per cycle, 99.6% of 64 x N_CORR. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.40 M cycles. When no period is found, the period and minimum count read 0.
 
 Checking
 ~~~~~~~~
@@ -58,6 +58,8 @@ The tracker finds the phase of the live stream in the pattern, first when CHECK 
 5. An accepted phase is confirmed on a second block of 16 live words taken after the round, at the phases predicted from the first. If all 16 match, the phase is handed to the checker, else the tracker starts again.
 
 A block of 16 words covers 1,024 bits, so it spans the whole pattern for P up to 1,024, and a pattern that repeats a 64-bit stretch, or whose words all repeat (a slow square wave), has exactly one fitting phase. For longer patterns a block can fit more than one phase if a stretch of over 1,024 bits repeats. The next block is then taken 16 words later in the pattern than the previous one, counted modulo P / gcd(P, 64) words, so successive blocks step through every word position of the pattern.
+
+A TOLERANCE above 0 lets a phase next to the true one fit a block when the pattern changes slowly, as a square wave does, so such a pattern then has several fitting phases and does not lock. TOLERANCE is therefore 0 at reset.
 
 A round takes about P / 16 steps, that is 2,048 to 4,096 cycles at P = 32,768, plus the tests of matching candidates. Scanning, testing and confirming use stored words, so the tracker never needs a read in a fixed cycle and never delays the checker.
 

@@ -1,0 +1,407 @@
+module upl_checker (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             start,
+  input  logic             abort,
+  input  logic [15:0]      period,
+  input  logic [6:0]       phase_step,
+  input  logic             in_valid,
+  input  logic [63:0]      in_data,
+  input  logic [7:0]       cfg_lock_words,
+  input  logic [7:0]       cfg_slip_words,
+  input  logic [6:0]       cfg_slip_bits,
+  input  logic             confirm,
+  input  logic [14:0]      phase_ahead,
+  output logic [3:0]       chk_req,
+  output logic [3:0][7:0]  chk_row,
+  output logic [3:0][3:0]  chk_tag,
+  input  logic [3:0]       chk_gnt,
+  input  logic [3:0]       rd_valid,
+  input  logic [3:0][1:0]  rd_owner,
+  input  logic [3:0][3:0]  rd_tag,
+  input  logic [3:0][63:0] rd_data,
+  output logic             res_valid,
+  output logic             res_err,
+  output logic [6:0]       res_err_bits,
+  output logic             res_lock,
+  output logic             slip
+);
+
+  localparam logic [1:0] OWNER = 2'd0;
+
+  // zone of a window's first word
+  localparam logic [1:0] ZONE_0 = 2'd0;
+  localparam logic [1:0] ZONE_1 = 2'd1;
+  localparam logic [1:0] ZONE_2 = 2'd2;
+  localparam logic [1:0] ZONE_READ = 2'd3;
+
+  logic             active;
+  logic             load_request;
+  logic [2:0][63:0] head_word;
+  logic [15:0]      step_minus_period;
+
+  logic             live_word;
+  logic [2:0]       slot;
+
+  // fetch phase
+  logic [14:0]      fetch_phase;
+  logic             have_phase;
+  logic             fresh_pending;
+  logic [14:0]      select_phase;
+  logic             select_have;
+  logic             select_fresh;
+  logic [14:0]      phase_sum;
+  logic [15:0]      phase_wrapped;
+  logic [14:0]      next_phase;
+  logic [8:0]       word_first;
+  logic [9:0]       word_second;
+  logic [1:0]       zone;
+
+  // request stage
+  logic             request_valid;
+  logic             request_fresh;
+  logic [2:0]       request_slot;
+  logic [5:0]       request_offset;
+  logic [1:0]       request_zone;
+  logic [8:0]       request_first;
+  logic [9:0]       request_second;
+  logic             read_first;
+  logic             read_second;
+
+  // read latency stages
+  logic [2:0]       flight_valid;
+  logic [2:0]       flight_fresh;
+  logic [2:0][2:0]  flight_slot;
+  logic [2:0][5:0]  flight_offset;
+  logic [2:0][1:0]  flight_zone;
+  logic [2:0][1:0]  flight_bank_first;
+  logic [2:0][1:0]  flight_bank_second;
+
+  logic [63:0]      word_low;
+  logic [63:0]      word_high;
+  logic [63:0]      last_word;
+
+  // shift stage
+  logic             shift_valid;
+  logic             shift_fresh;
+  logic [2:0]       shift_slot;
+  logic [5:0]       shift_offset;
+  logic [127:0]     shift_pair;
+  logic [63:0]      shift_result;
+
+  // expected words
+  logic [7:0][63:0] expected;
+  logic [7:0]       expected_valid;
+  logic [7:0]       expected_fresh;
+
+  // compare pipeline
+  logic             diff_valid;
+  logic             diff_fresh;
+  logic [63:0]      difference;
+  logic [3:0][4:0]  part_count;
+  logic             count_valid;
+  logic             count_fresh;
+  logic [3:0][4:0]  count;
+  logic [6:0]       total;
+  logic             res_fresh;
+
+  // lock and slip
+  logic [7:0]       lock_reload;
+  logic [7:0]       slip_reload;
+  logic [7:0]       good_left;
+  logic [7:0]       bad_left;
+  logic             slip_armed;
+  logic             over_slip;
+  logic             slip_count;
+
+  assign live_word = active && in_valid;
+
+  // settings
+  always_ff @(posedge clk) begin
+    step_minus_period <= {9'b0, phase_step} - period;
+    lock_reload       <= (cfg_lock_words == 8'd0) ? 8'd0 : cfg_lock_words - 8'd1;
+    slip_reload       <= (cfg_slip_words == 8'd0) ? 8'd0 : cfg_slip_words - 8'd1;
+  end
+
+  // check state and pattern words 0 to 2
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      active       <= 1'b0;
+      load_request <= 1'b0;
+    end else begin
+      if (start) begin
+        active <= 1'b1;
+      end
+      load_request <= start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 3; b++) begin
+      if (rd_valid[b] && rd_owner[b] == OWNER && rd_tag[b][3]) begin
+        head_word[b] <= rd_data[b];
+      end
+    end
+  end
+
+  // a hand-over applies to the first live word in its cycle or later
+  assign select_phase = confirm ? phase_ahead : fetch_phase;
+  assign select_have  = confirm || have_phase;
+  assign select_fresh = confirm || fresh_pending;
+
+  // phase + step - P lies between -P and P, so bit 15 is its sign
+  assign phase_sum     = select_phase + {8'b0, phase_step};
+  assign phase_wrapped = {1'b0, select_phase} + step_minus_period;
+  assign next_phase    = phase_wrapped[15] ? phase_sum : phase_wrapped[14:0];
+
+  assign word_first  = select_phase[14:6];
+  assign word_second = {1'b0, word_first} + 10'd1;
+
+  always_comb begin
+    if (word_first > 9'd2) begin
+      zone = ZONE_READ;
+    end else begin
+      zone = word_first[1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      have_phase    <= 1'b0;
+      fresh_pending <= 1'b0;
+      slot          <= 3'd0;
+    end else if (active) begin
+      if (live_word) begin
+        have_phase    <= select_have;
+        fresh_pending <= 1'b0;
+        slot          <= slot + 3'd1;
+      end else if (confirm) begin
+        have_phase    <= 1'b1;
+        fresh_pending <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (live_word) begin
+      fetch_phase <= next_phase;
+    end else if (confirm) begin
+      fetch_phase <= phase_ahead;
+    end
+  end
+
+  // request stage
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      request_valid  <= 1'b0;
+      request_first  <= 9'd0;
+      request_second <= 10'd0;
+    end else begin
+      request_valid <= live_word && select_have;
+      if (live_word && select_have) begin
+        request_first  <= word_first;
+        request_second <= word_second;
+      end
+    end
+    request_fresh  <= select_fresh;
+    request_slot   <= slot;
+    request_offset <= select_phase[5:0];
+    request_zone   <= zone;
+    read_first     <= select_fresh && zone == ZONE_READ;
+    read_second    <= zone == ZONE_2 || zone == ZONE_READ;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      if (load_request) begin
+        chk_req[b] = b < 3;
+        chk_row[b] = 8'd0;
+        chk_tag[b] = {2'b10, 2'(b)};
+      end else begin
+        chk_req[b] = request_valid
+                  && ((read_second && request_second[1:0] == 2'(b))
+                   || (read_first && request_first[1:0] == 2'(b)));
+        chk_tag[b] = 4'd0;
+        if (request_second[1:0] == 2'(b)) begin
+          chk_row[b] = request_second[9:2];
+        end else begin
+          chk_row[b] = {1'b0, request_first[8:2]};
+        end
+      end
+    end
+  end
+
+  // read latency
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      flight_valid <= 3'd0;
+    end else begin
+      flight_valid <= {flight_valid[1:0], request_valid};
+    end
+    flight_fresh       <= {flight_fresh[1:0], request_fresh};
+    flight_slot        <= {flight_slot[1:0], request_slot};
+    flight_offset      <= {flight_offset[1:0], request_offset};
+    flight_zone        <= {flight_zone[1:0], request_zone};
+    flight_bank_first  <= {flight_bank_first[1:0], request_first[1:0]};
+    flight_bank_second <= {flight_bank_second[1:0], request_second[1:0]};
+  end
+
+  // words 0 to 2 come from registers, later words from the read or the previous window
+  always_comb begin
+    case (flight_zone[2])
+      ZONE_0: begin
+        word_low  = head_word[0];
+        word_high = head_word[1];
+      end
+      ZONE_1: begin
+        word_low  = head_word[1];
+        word_high = head_word[2];
+      end
+      ZONE_2: begin
+        word_low  = head_word[2];
+        word_high = rd_data[flight_bank_second[2]];
+      end
+      default: begin
+        word_low  = flight_fresh[2] ? rd_data[flight_bank_first[2]] : last_word;
+        word_high = rd_data[flight_bank_second[2]];
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= flight_valid[2];
+    end
+    if (flight_valid[2]) begin
+      last_word <= word_high;
+    end
+    shift_fresh  <= flight_fresh[2];
+    shift_slot   <= flight_slot[2];
+    shift_offset <= flight_offset[2];
+    shift_pair   <= {word_high, word_low};
+  end
+
+  // expected word store, one slot per live word
+  assign shift_result = 64'(shift_pair >> shift_offset);
+
+  always_ff @(posedge clk) begin
+    if (shift_valid) begin
+      expected[shift_slot] <= shift_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start) begin
+      expected_valid <= 8'd0;
+    end else begin
+      if (live_word) begin
+        expected_valid[slot] <= 1'b0;
+      end
+      if (shift_valid) begin
+        expected_valid[shift_slot] <= 1'b1;
+        expected_fresh[shift_slot] <= shift_fresh;
+      end
+    end
+  end
+
+  // xor and count
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      diff_valid <= 1'b0;
+    end else begin
+      diff_valid <= live_word && expected_valid[slot];
+    end
+    diff_fresh <= expected_fresh[slot];
+    if (live_word) begin
+      difference <= in_data ^ expected[slot];
+    end
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : g_count
+    upl_popcount16 u_count (
+      .bits  (difference[16*g +: 16]),
+      .count (part_count[g])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      count_valid <= 1'b0;
+    end else begin
+      count_valid <= diff_valid;
+    end
+    count_fresh <= diff_fresh;
+    count       <= part_count;
+  end
+
+  assign total = ({2'b00, count[0]} + {2'b00, count[1]}) + ({2'b00, count[2]} + {2'b00, count[3]});
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      res_valid    <= 1'b0;
+      res_err      <= 1'b0;
+      res_err_bits <= 7'd0;
+      res_fresh    <= 1'b0;
+    end else begin
+      res_valid    <= count_valid;
+      res_err      <= count_valid && count != '0;
+      res_err_bits <= count_valid ? total : 7'd0;
+      res_fresh    <= count_valid && count_fresh;
+    end
+  end
+
+  // lock and slip, from the registered results
+  assign over_slip  = res_err_bits > cfg_slip_bits;
+  assign slip_count = (slip_armed || res_fresh) && over_slip;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || start) begin
+      res_lock   <= 1'b0;
+      slip       <= 1'b0;
+      slip_armed <= 1'b0;
+      good_left  <= lock_reload;
+      bad_left   <= slip_reload;
+    end else begin
+      slip <= 1'b0;
+      if (res_valid) begin
+        if (res_err) begin
+          good_left <= lock_reload;
+        end else if (good_left == 8'd0) begin
+          res_lock <= 1'b1;
+        end else begin
+          good_left <= good_left - 8'd1;
+        end
+
+        if (!slip_count) begin
+          bad_left <= slip_reload;
+        end else if (bad_left != 8'd0) begin
+          bad_left <= bad_left - 8'd1;
+        end else begin
+          slip      <= 1'b1;
+          res_lock  <= 1'b0;
+          good_left <= lock_reload;
+          bad_left  <= slip_reload;
+        end
+
+        // slips count only from the first word of a taken-over phase, because the words
+        // still prefetched at the old phase would otherwise declare a second slip
+        if (slip_count && bad_left == 8'd0) begin
+          slip_armed <= 1'b0;
+        end else if (res_fresh) begin
+          slip_armed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the checker has first priority at every bank
+  assert property (@(posedge clk) disable iff (rst) (chk_req & ~chk_gnt) == 4'd0);
+
+  // fetched words return three cycles after their grant
+  assert property (@(posedge clk) disable iff (rst)
+    flight_valid[2] && flight_zone[2] != ZONE_0 && flight_zone[2] != ZONE_1
+    |-> rd_valid[flight_bank_second[2]] && rd_owner[flight_bank_second[2]] == OWNER);
+
+endmodule

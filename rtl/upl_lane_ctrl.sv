@@ -1,0 +1,169 @@
+module upl_lane_ctrl (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        cmd_learn,
+  input  logic        cmd_check,
+  input  logic        cmd_stop,
+
+  input  logic        cap_done,
+  input  logic        srch_done,
+  input  logic        srch_found,
+  input  logic [15:0] srch_period,
+  input  logic [15:0] srch_min_count,
+
+  output logic        cap_start,
+  output logic        srch_start,
+  output logic        chk_start,
+  output logic        unit_abort,
+
+  output logic [2:0]  state,
+  output logic [2:0]  code,
+  output logic [15:0] period,
+  output logic [15:0] min_count,
+  output logic [23:0] search_cycles
+);
+
+  localparam logic [2:0] IDLE    = 3'd0;
+  localparam logic [2:0] CAPTURE = 3'd1;
+  localparam logic [2:0] SEARCH  = 3'd2;
+  localparam logic [2:0] LEARNED = 3'd3;
+  localparam logic [2:0] CHECK   = 3'd4;
+
+  localparam logic [2:0] NONE           = 3'd0;
+  localparam logic [2:0] FOUND          = 3'd1;
+  localparam logic [2:0] NO_PERIOD      = 3'd2;
+  localparam logic [2:0] NO_PATTERN     = 3'd3;
+  localparam logic [2:0] PATTERN_ERRORS = 3'd4;
+  localparam logic [2:0] STOPPED        = 3'd5;
+
+  logic        stop;
+  logic        capture_done;
+  logic [2:0]  state_next;
+  logic [2:0]  code_next;
+  logic [15:0] period_next;
+  logic [15:0] min_count_next;
+  logic        cap_start_next;
+  logic        srch_start_next;
+  logic        chk_start_next;
+
+  // only the first of LEARN, CHECK, STOP is taken
+  assign stop = cmd_stop & ~cmd_check;
+
+  // a done raised by the capture that this start is restarting is stale
+  assign capture_done = cap_done & ~cap_start;
+
+  // The abort is decoded without a register, so units stop one cycle before the capture
+  // starts. The checker still reads in its abort cycle and would take the first write's bank.
+  always_comb begin
+    state_next      = state;
+    code_next       = code;
+    period_next     = period;
+    min_count_next  = min_count;
+    cap_start_next  = 1'b0;
+    srch_start_next = 1'b0;
+    chk_start_next  = 1'b0;
+    unit_abort      = 1'b0;
+
+    if (cmd_learn) begin
+      state_next     = CAPTURE;
+      code_next      = NONE;
+      period_next    = 16'd0;
+      min_count_next = 16'd0;
+      cap_start_next = 1'b1;
+      unit_abort     = 1'b1;
+    end else begin
+      // a refused CHECK gives way to a unit that finishes in the same cycle
+      case (state)
+        CAPTURE: begin
+          if (cmd_check) begin
+            code_next = NO_PATTERN;
+          end
+          if (stop) begin
+            state_next = IDLE;
+            code_next  = STOPPED;
+            unit_abort = 1'b1;
+          end else if (capture_done) begin
+            state_next      = SEARCH;
+            srch_start_next = 1'b1;
+          end
+        end
+
+        SEARCH: begin
+          if (cmd_check) begin
+            code_next = NO_PATTERN;
+          end
+          if (stop) begin
+            state_next = IDLE;
+            code_next  = STOPPED;
+            unit_abort = 1'b1;
+          end else if (srch_done & srch_found) begin
+            state_next     = LEARNED;
+            code_next      = FOUND;
+            period_next    = srch_period;
+            min_count_next = srch_min_count;
+          end else if (srch_done) begin
+            state_next = IDLE;
+            code_next  = NO_PERIOD;
+          end
+        end
+
+        LEARNED: begin
+          if (cmd_check & (min_count == 16'd0)) begin
+            state_next     = CHECK;
+            chk_start_next = 1'b1;
+          end else if (cmd_check) begin
+            code_next = PATTERN_ERRORS;
+          end
+        end
+
+        CHECK: begin
+          if (stop) begin
+            state_next = LEARNED;
+            code_next  = STOPPED;
+            unit_abort = 1'b1;
+          end
+        end
+
+        // idle, and the unused codes
+        default: begin
+          if (cmd_check) begin
+            code_next = NO_PATTERN;
+          end
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state      <= IDLE;
+      code       <= NONE;
+      period     <= 16'd0;
+      min_count  <= 16'd0;
+      cap_start  <= 1'b0;
+      srch_start <= 1'b0;
+      chk_start  <= 1'b0;
+    end else begin
+      state      <= state_next;
+      code       <= code_next;
+      period     <= period_next;
+      min_count  <= min_count_next;
+      cap_start  <= cap_start_next;
+      srch_start <= srch_start_next;
+      chk_start  <= chk_start_next;
+    end
+  end
+
+  // search length, saturating
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      search_cycles <= 24'd0;
+    end else if (srch_start_next) begin
+      search_cycles <= 24'd0;
+    end else if ((state == SEARCH) & ~&search_cycles) begin
+      search_cycles <= search_cycles + 24'd1;
+    end
+  end
+
+endmodule

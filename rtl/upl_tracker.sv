@@ -1,0 +1,567 @@
+module upl_tracker (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             start,
+  input  logic             abort,
+  input  logic [15:0]      period,
+  input  logic             in_valid,
+  input  logic [63:0]      in_data,
+  input  logic [6:0]       cfg_tolerance,
+  input  logic             slip,
+  input  logic             test_en,
+  output logic [3:0]       trk_req,
+  output logic [3:0][7:0]  trk_row,
+  output logic [3:0][3:0]  trk_tag,
+  input  logic [3:0]       trk_gnt,
+  input  logic [3:0]       rd_valid,
+  input  logic [3:0][1:0]  rd_owner,
+  input  logic [3:0][3:0]  rd_tag,
+  input  logic [3:0][63:0] rd_data,
+  output logic [6:0]       phase_step,
+  output logic             confirm,
+  output logic [14:0]      phase_ahead
+);
+
+  localparam logic [1:0] OWNER = 2'd2;
+
+  localparam logic [1:0] KIND_SCAN    = 2'd0;
+  localparam logic [1:0] KIND_TEST    = 2'd1;
+  localparam logic [1:0] KIND_CONFIRM = 2'd2;
+
+  localparam int META_W = 16;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    SETUP_STEP,
+    SETUP_MULTIPLY,
+    SETUP_NEGATE,
+    FILL,
+    SCAN,
+    PICK,
+    TEST_START,
+    TEST,
+    ACCEPT,
+    CONFIRM_FILL,
+    CONFIRM,
+    DONE
+  } state_t;
+
+  state_t           state;
+
+  // phase constants of the pattern
+  logic [6:0]       step;
+  logic [15:0]      step_minus_period;
+  logic [14:0]      multiple;
+  logic [3:0]       multiple_count;
+  logic [14:0]      ahead;
+  logic [14:0]      ahead_step;
+  logic [14:0]      ahead_negated;
+  logic [10:0]      last_step;
+  logic [15:0]      last_mask;
+  logic [14:0]      period_minus_one;
+
+  // phase of the word eight places after the next live word
+  logic [14:0]      live_phase;
+  logic [14:0]      live_phase_stepped;
+  logic [14:0]      align_target;
+  logic             align;
+
+  // block of live words
+  logic             block_clk;
+  logic             fill_take;
+  logic [3:0]       fill_count;
+  logic [15:0][63:0] block;
+
+  // round
+  logic             fit_found;
+  logic [14:0]      fit_phase;
+  logic [15:0]      vector;
+  logic [10:0]      vector_step;
+  logic [3:0]       vector_first;
+  logic [14:0]      candidate;
+  logic [1:0]       epoch;
+
+  // accepted candidate
+  logic [1:0]       accept_count;
+  logic [15:0]      accept_sum;
+  logic [14:0]      accept_reduced;
+  logic [14:0]      candidate_step;
+  logic [15:0]      candidate_step_minus_period;
+  logic [14:0]      candidate_back;
+  logic [15:0]      candidate_back_minus_period;
+  logic [14:0]      confirm_phase;
+
+  // window sequence
+  logic             sequence_run;
+  logic [1:0]       sequence_kind;
+  logic [14:0]      sequence_phase;
+  logic [10:0]      sequence_step;
+  logic [3:0]       sequence_index;
+  logic [8:0]       want_word;
+  logic [1:0]       want_base;
+  logic [15:0]      want_candidates;
+  logic [3:0]       want_probe;
+  logic             want_last;
+
+  // word queue
+  logic [3:0][63:0] queue;
+  logic [2:0]       queue_count;
+  logic [2:0]       queue_after_pop;
+  logic [9:0]       head_index;
+  logic [9:0]       head_index_next;
+  logic [9:0]       request_index;
+  logic [2:0]       inflight;
+  logic [3:0]       generation;
+  logic             hit_now;
+  logic             hit_next;
+  logic             restart;
+  logic             issue;
+  logic             request_on;
+  logic             granted;
+  logic [3:0]       return_bank;
+  logic             return_valid;
+  logic [63:0]      return_data;
+  logic [3:0]       return_generation;
+  logic             accept_word;
+
+  // compare
+  logic [127:0]     pair;
+  logic [78:0]      pair_shifted;
+  logic             window_valid;
+  logic [78:0]      window;
+  logic [63:0]      probe;
+  logic [15:0]      window_candidates;
+  logic [META_W-1:0] window_meta;
+  logic             result_valid;
+  logic [15:0]      result_match;
+  logic [META_W-1:0] result_meta;
+  logic             result_current;
+  logic [1:0]       result_kind;
+  logic             result_last;
+  logic [10:0]      result_step;
+
+  function automatic logic [14:0] phase_add(
+    input logic [14:0] phase,
+    input logic [14:0] addend,
+    input logic [15:0] addend_minus_period
+  );
+    logic [14:0] sum;
+    logic [15:0] wrapped;
+    // phase + addend - P lies between -P and P, so bit 15 is its sign
+    sum       = phase + addend;
+    wrapped   = {1'b0, phase} + addend_minus_period;
+    phase_add = wrapped[15] ? sum : wrapped[14:0];
+  endfunction
+
+  assign phase_step  = step;
+  assign phase_ahead = live_phase;
+
+  // block capture, on a gated clock
+  // after a failed round the next block waits until live_phase is back at its value after
+  // the last block word, which is 16 words on, modulo P / gcd(P, 64)
+  assign fill_take = in_valid
+                  && ((state == FILL && (!align || live_phase == align_target))
+                   || state == CONFIRM_FILL);
+
+  upl_clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (fill_take),
+    .test_enable (test_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block[15] <= in_data;
+    for (int i = 0; i < 15; i++) begin
+      block[i] <= block[i+1];
+    end
+  end
+
+  // live phase
+  assign live_phase_stepped = phase_add(live_phase, {8'd0, step}, step_minus_period);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      live_phase <= 15'd0;
+    end else if (in_valid && state >= FILL && state != DONE) begin
+      if (fill_take && fill_count == 4'd0 && state == FILL) begin
+        live_phase <= ahead_step;
+      end else if (fill_take && fill_count == 4'd0) begin
+        live_phase <= phase_add(live_phase, candidate_step, candidate_step_minus_period);
+      end else begin
+        live_phase <= live_phase_stepped;
+      end
+    end
+  end
+
+  // window sequence
+  always_comb begin
+    if (sequence_kind == KIND_SCAN) begin
+      want_word  = sequence_step[10:2];
+      want_base  = sequence_step[1:0];
+      want_probe = 4'd0;
+      want_last  = sequence_step == last_step;
+      if (want_last) begin
+        want_candidates = last_mask;
+      end else begin
+        want_candidates = 16'hffff;
+      end
+    end else begin
+      want_word       = sequence_phase[14:6];
+      want_base       = sequence_phase[5:4];
+      want_probe      = sequence_index;
+      want_last       = sequence_index == 4'd15;
+      want_candidates = 16'd1 << sequence_phase[3:0];
+    end
+  end
+
+  // queue[0] holds buffer word head_index
+  assign hit_now  = sequence_run && {1'b0, want_word} == head_index && queue_count >= 3'd2;
+  assign hit_next = sequence_run && {1'b0, want_word} == head_index_next && queue_count >= 3'd3;
+  assign restart  = sequence_run && {1'b0, want_word} != head_index && {1'b0, want_word} != head_index_next;
+  assign issue    = hit_now || hit_next;
+
+  // a request granted in a restart cycle returns under the old generation and is dropped
+  assign request_on = sequence_run && ({1'b0, queue_count} + {1'b0, inflight}) < 4'd4;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      trk_req[b] = request_on && request_index[1:0] == 2'(b);
+      trk_row[b] = request_index[9:2];
+      trk_tag[b] = generation;
+    end
+  end
+
+  assign granted = (trk_req & trk_gnt) != 4'd0;
+
+  // returned words, registered
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      return_bank[b] = rd_valid[b] && rd_owner[b] == OWNER;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_valid <= 1'b0;
+    end else begin
+      return_valid <= return_bank != 4'd0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      if (return_bank[b]) begin
+        return_data       <= rd_data[b];
+        return_generation <= rd_tag[b];
+      end
+    end
+  end
+
+  assign accept_word     = return_valid && return_generation == generation;
+  assign queue_after_pop = queue_count - {2'b0, hit_next};
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (accept_word && queue_after_pop == 3'(e)) begin
+        queue[e] <= return_data;
+      end else if (hit_next && e < 3) begin
+        queue[e] <= queue[e+1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count     <= 3'd0;
+      head_index      <= 10'd0;
+      head_index_next <= 10'd1;
+      request_index   <= 10'd0;
+      inflight        <= 3'd0;
+      generation      <= 4'd0;
+    end else if (restart) begin
+      queue_count     <= 3'd0;
+      head_index      <= {1'b0, want_word};
+      head_index_next <= {1'b0, want_word} + 10'd1;
+      request_index   <= {1'b0, want_word};
+      inflight        <= 3'd0;
+      generation      <= generation + 4'd1;
+    end else begin
+      queue_count <= queue_after_pop + {2'b0, accept_word};
+      inflight    <= inflight + {2'b0, granted} - {2'b0, accept_word};
+      if (hit_next) begin
+        head_index      <= head_index_next;
+        head_index_next <= head_index_next + 10'd1;
+      end
+      if (granted) begin
+        request_index <= request_index + 10'd1;
+      end
+    end
+  end
+
+  // window stage
+  assign pair         = hit_next ? {queue[2], queue[1]} : {queue[1], queue[0]};
+  assign pair_shifted = 79'(pair >> {want_base, 4'd0});
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= issue;
+    end
+    window            <= pair_shifted;
+    probe             <= block[want_probe];
+    window_candidates <= want_candidates;
+    window_meta       <= {epoch, sequence_kind, want_last, sequence_step};
+  end
+
+  upl_track_compare #(
+    .META_W (META_W)
+  ) u_compare (
+    .clk        (clk),
+    .rst        (rst),
+    .in_valid   (window_valid),
+    .window     (window),
+    .probe      (probe),
+    .candidates (window_candidates),
+    .tolerance  (cfg_tolerance),
+    .in_meta    (window_meta),
+    .out_valid  (result_valid),
+    .match      (result_match),
+    .out_meta   (result_meta)
+  );
+
+  assign result_current = result_valid && result_meta[15:14] == epoch;
+  assign result_kind    = result_meta[13:12];
+  assign result_last    = result_meta[11];
+  assign result_step    = result_meta[10:0];
+
+  always_comb begin
+    vector_first = 4'd0;
+    for (int i = 15; i >= 0; i--) begin
+      if (vector[i]) begin
+        vector_first = 4'(i);
+      end
+    end
+  end
+
+  assign accept_reduced = 15'((accept_sum >= period) ? accept_sum - period : accept_sum);
+
+  // control
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      state         <= IDLE;
+      sequence_run  <= 1'b0;
+      sequence_kind <= KIND_SCAN;
+      confirm       <= 1'b0;
+      step          <= 7'd0;
+      epoch         <= 2'd0;
+      align         <= 1'b0;
+      fill_count    <= 4'd0;
+      fit_found     <= 1'b0;
+      accept_count  <= 2'd0;
+    end else begin
+      confirm <= 1'b0;
+
+      if (start) begin
+        state        <= SETUP_STEP;
+        step         <= 7'd64;
+        sequence_run <= 1'b0;
+        epoch        <= epoch + 2'd1;
+      end else if (slip && state >= FILL) begin
+        state        <= FILL;
+        align        <= 1'b0;
+        fill_count   <= 4'd0;
+        sequence_run <= 1'b0;
+        epoch        <= epoch + 2'd1;
+      end else begin
+        if (issue) begin
+          if (sequence_kind == KIND_SCAN) begin
+            sequence_step <= sequence_step + 11'd1;
+          end else begin
+            sequence_phase <= phase_add(sequence_phase, {8'd0, step}, step_minus_period);
+            sequence_index <= sequence_index + 4'd1;
+          end
+          if (want_last) begin
+            sequence_run <= 1'b0;
+          end
+        end
+
+        case (state)
+          SETUP_STEP: begin
+            // 64 mod P by repeated subtraction
+            if (period != 16'd0 && {9'd0, step} >= period) begin
+              step <= step - period[6:0];
+            end else begin
+              step_minus_period <= {9'd0, step} - period;
+              multiple          <= 15'd0;
+              multiple_count    <= 4'd0;
+              state             <= SETUP_MULTIPLY;
+            end
+          end
+
+          SETUP_MULTIPLY: begin
+            multiple       <= phase_add(multiple, {8'd0, step}, step_minus_period);
+            multiple_count <= multiple_count + 4'd1;
+            if (multiple_count == 4'd7) begin
+              ahead <= phase_add(multiple, {8'd0, step}, step_minus_period);
+            end
+            if (multiple_count == 4'd8) begin
+              ahead_step       <= phase_add(multiple, {8'd0, step}, step_minus_period);
+              period_minus_one <= 15'(period - 16'd1);
+              state            <= SETUP_NEGATE;
+            end
+          end
+
+          SETUP_NEGATE: begin
+            ahead_negated <= (ahead == 15'd0) ? 15'd0 : 15'(period - {1'b0, ahead});
+            last_step     <= period_minus_one[14:4];
+            for (int j = 0; j < 16; j++) begin
+              last_mask[j] <= 4'(j) <= period_minus_one[3:0];
+            end
+            align      <= 1'b0;
+            fill_count <= 4'd0;
+            state      <= FILL;
+          end
+
+          FILL: begin
+            if (fill_take) begin
+              fill_count <= fill_count + 4'd1;
+              align      <= 1'b0;
+              if (fill_count == 4'd15) begin
+                align_target   <= live_phase_stepped;
+                fit_found      <= 1'b0;
+                sequence_run   <= 1'b1;
+                sequence_kind  <= KIND_SCAN;
+                sequence_step  <= 11'd0;
+                state          <= SCAN;
+              end
+            end
+          end
+
+          SCAN: begin
+            if (result_current && result_kind == KIND_SCAN) begin
+              if (result_match != 16'd0) begin
+                vector       <= result_match;
+                vector_step  <= result_step;
+                sequence_run <= 1'b0;
+                epoch        <= epoch + 2'd1;
+                state        <= PICK;
+              end else if (result_last) begin
+                state      <= fit_found ? ACCEPT : FILL;
+                align      <= 1'b1;
+                fill_count <= 4'd0;
+                accept_count <= 2'd0;
+              end
+            end
+          end
+
+          PICK: begin
+            if (vector != 16'd0) begin
+              candidate            <= {vector_step, vector_first};
+              vector[vector_first] <= 1'b0;
+              state                <= TEST_START;
+            end else if (vector_step == last_step) begin
+              state        <= fit_found ? ACCEPT : FILL;
+              align        <= 1'b1;
+              fill_count   <= 4'd0;
+              accept_count <= 2'd0;
+            end else begin
+              sequence_run  <= 1'b1;
+              sequence_kind <= KIND_SCAN;
+              sequence_step <= vector_step + 11'd1;
+              state         <= SCAN;
+            end
+          end
+
+          TEST_START: begin
+            sequence_run   <= 1'b1;
+            sequence_kind  <= KIND_TEST;
+            sequence_phase <= phase_add(candidate, {8'd0, step}, step_minus_period);
+            sequence_index <= 4'd1;
+            state          <= TEST;
+          end
+
+          TEST: begin
+            if (result_current && result_kind == KIND_TEST) begin
+              if (result_match == 16'd0) begin
+                sequence_run <= 1'b0;
+                epoch        <= epoch + 2'd1;
+                state        <= PICK;
+              end else if (result_last) begin
+                if (fit_found) begin
+                  // a second fitting candidate ends the round
+                  align      <= 1'b1;
+                  fill_count <= 4'd0;
+                  state      <= FILL;
+                end else begin
+                  fit_found <= 1'b1;
+                  fit_phase <= candidate;
+                  state     <= PICK;
+                end
+              end
+            end
+          end
+
+          ACCEPT: begin
+            accept_count <= accept_count + 2'd1;
+            case (accept_count)
+              2'd0: begin
+                accept_sum <= {1'b0, fit_phase} + {9'd0, step};
+              end
+              2'd1: begin
+                candidate_step <= accept_reduced;
+                accept_sum     <= {1'b0, fit_phase} + {1'b0, ahead_negated};
+              end
+              2'd2: begin
+                candidate_back              <= accept_reduced;
+                candidate_step_minus_period <= {1'b0, candidate_step} - period;
+              end
+              default: begin
+                candidate_back_minus_period <= {1'b0, candidate_back} - period;
+                align                       <= 1'b0;
+                fill_count                  <= 4'd0;
+                state                       <= CONFIRM_FILL;
+              end
+            endcase
+          end
+
+          CONFIRM_FILL: begin
+            if (fill_take) begin
+              fill_count <= fill_count + 4'd1;
+              if (fill_count == 4'd0) begin
+                confirm_phase <= phase_add(live_phase, candidate_back, candidate_back_minus_period);
+              end
+              if (fill_count == 4'd15) begin
+                sequence_run   <= 1'b1;
+                sequence_kind  <= KIND_CONFIRM;
+                sequence_phase <= confirm_phase;
+                sequence_index <= 4'd0;
+                state          <= CONFIRM;
+              end
+            end
+          end
+
+          CONFIRM: begin
+            if (result_current && result_kind == KIND_CONFIRM) begin
+              if (result_match == 16'd0) begin
+                sequence_run <= 1'b0;
+                epoch        <= epoch + 2'd1;
+                align        <= 1'b0;
+                fill_count   <= 4'd0;
+                state        <= FILL;
+              end else if (result_last) begin
+                confirm <= 1'b1;
+                state   <= DONE;
+              end
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // the tracker reads one bank at a time
+  assert property (@(posedge clk) disable iff (rst) $onehot0(return_bank));
+
+endmodule
