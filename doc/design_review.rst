@@ -85,7 +85,7 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - C1
      - A square wave of 128 ones and 128 zeros (P = 256): every single-word probe matches about 65 phases, so a unique match on one word never happens and the check never starts.
      - high
-     - Candidates are tested against a block of 16 live words (1,024 bits, more than the period), and successive blocks step through every word position of the pattern.
+     - Candidates are tested against a block of 16 live words (1,024 bits, more than the period), the fitting candidate with the lowest total of differing bits is accepted, and successive blocks step through every word position of the pattern. With TOLERANCE above 0 the phases next to the true one also fit, and the lowest total tells them apart.
      - top ``patterns``; lane ``patterns``
    * - C2
      - LAG_MAX written, then ``rst_core_n`` alone: the shadow returns to its reset value while software still reads the written value. With ``hresetn`` alone the reverse. A setting write during ``rst_core_n`` gets OKAY and is lost.

@@ -362,7 +362,7 @@ Lane k (0 to 7) starts at 0x100 + 0x40 * k. Offsets:
      - TRACK
      - RW
      - [6:0] TOLERANCE, [15:8] LOCK_WORDS, [23:16] SLIP_WORDS, [30:24] SLIP_BITS
-     - 0, 16, 4, 8
+     - 2, 16, 4, 8
      - tracker and lock settings
    * - 0x10
      - COMMAND
@@ -426,7 +426,7 @@ STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports
 Settings
 --------
 
-Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The lane samples its shadow settings in every cycle. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search, the TRACK fields at once.
+Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The lane samples its shadow settings in every cycle. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search. TOLERANCE takes effect with the tracker's next block, and LOCK_WORDS, SLIP_WORDS and SLIP_BITS when the lock and slip counters next restart (after an error word, or a word with at most SLIP_BITS errors).
 
 After a reset of either clock domain, every group is loaded again from its ``hclk`` registers before READY rises, so the settings in use always equal the registers that software reads.
 

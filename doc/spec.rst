@@ -54,12 +54,12 @@ The tracker finds the phase of the live stream in the pattern, first when CHECK 
 1. The tracker stores a block of B = 16 consecutive valid live words. Word i of the block lies at phase c + 64 i mod P if word 0 lies at c.
 2. It scans every candidate phase c from 0 to P - 1, 16 candidates per step, against word 0. Each step reads a window of two buffer words, which it may fetch in different cycles.
 3. For each candidate that matches word 0, it tests words 1 to 15 at their phases. A candidate that matches all 16 words fits the block.
-4. At the end of a round over all P candidates, exactly one fitting candidate is accepted. With no fitting candidate, or more than one, the tracker takes a new block and starts again.
+4. At the end of a round the tracker accepts the fitting candidate with the lowest total of differing bits over the block, if no other fitting candidate has the same total. With no fitting candidate, or a tie for the lowest total, it takes a new block and starts again. At TOLERANCE 0 this is the rule of exactly one fitting candidate.
 5. An accepted phase is confirmed on a second block of 16 live words taken after the round, at the phases predicted from the first. If all 16 match, the phase is handed to the checker, else the tracker starts again.
 
 A block of 16 words covers 1,024 bits, so it spans the whole pattern for P up to 1,024, and a pattern that repeats a 64-bit stretch, or whose words all repeat (a slow square wave), has exactly one fitting phase. For longer patterns a block can fit more than one phase if a stretch of over 1,024 bits repeats. The next block is then taken 16 words later in the pattern than the previous one, counted modulo P / gcd(P, 64) words, so successive blocks step through every word position of the pattern.
 
-A TOLERANCE above 0 lets a phase next to the true one fit a block when the pattern changes slowly, as a square wave does, so such a pattern then has several fitting phases and does not lock. TOLERANCE is therefore 0 at reset.
+A TOLERANCE above 0 lets a phase next to the true one fit a block when the pattern changes slowly, as a square wave does. The lowest total still singles out the true phase, because only it matches every word exactly on an error-free link.
 
 A round takes about P / 16 steps, that is 2,048 to 4,096 cycles at P = 32,768, plus the tests of matching candidates. Scanning, testing and confirming use stored words, so the tracker never needs a read in a fixed cycle and never delays the checker.
 
@@ -68,7 +68,7 @@ The hand-over gives the checker the phase of the word K places after the next li
 Lock and slip
 ~~~~~~~~~~~~~
 
-The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checked words with no error. A slip is declared when SLIP_WORDS consecutive checked words each carry more than SLIP_BITS errors. The lock is then cleared and the tracker searches again while the checker keeps counting at the old phase. After the new phase is taken over, the lock rises again after LOCK_WORDS error-free words. A LOCK_WORDS or SLIP_WORDS of 0 is read as 1.
+The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checked words with no error. A slip is declared when SLIP_WORDS consecutive checked words each carry more than SLIP_BITS errors. The lock is then cleared and the tracker searches again while the checker keeps counting at the old phase. After the new phase is taken over, the lock rises again after LOCK_WORDS error-free words. After a slip the lock stays cleared and no further slip is declared until the first word checked at the newly taken-over phase, and LOCK_WORDS counts from that word. The block that the tracker takes after a slip holds only words that arrived after it. A LOCK_WORDS or SLIP_WORDS of 0 is read as 1.
 
 Bank scheduler and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

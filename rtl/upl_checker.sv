@@ -110,7 +110,8 @@ module upl_checker (
   logic [7:0]       slip_reload;
   logic [7:0]       good_left;
   logic [7:0]       bad_left;
-  logic             slip_armed;
+  logic             phase_settled;
+  logic             settled;
   logic             over_slip;
   logic             slip_count;
 
@@ -353,20 +354,23 @@ module upl_checker (
   end
 
   // lock and slip, from the registered results
+  // after a slip the words still run at the old phase, which may be right, so neither the
+  // lock nor a second slip is counted until the first word at the next taken-over phase
+  assign settled    = phase_settled || res_fresh;
   assign over_slip  = res_err_bits > cfg_slip_bits;
-  assign slip_count = (slip_armed || res_fresh) && over_slip;
+  assign slip_count = settled && over_slip;
 
   always_ff @(posedge clk) begin
     if (rst || abort || start) begin
-      res_lock   <= 1'b0;
-      slip       <= 1'b0;
-      slip_armed <= 1'b0;
-      good_left  <= lock_reload;
-      bad_left   <= slip_reload;
+      res_lock      <= 1'b0;
+      slip          <= 1'b0;
+      phase_settled <= 1'b0;
+      good_left     <= lock_reload;
+      bad_left      <= slip_reload;
     end else begin
       slip <= 1'b0;
       if (res_valid) begin
-        if (res_err) begin
+        if (res_err || !settled) begin
           good_left <= lock_reload;
         end else if (good_left == 8'd0) begin
           res_lock <= 1'b1;
@@ -385,12 +389,10 @@ module upl_checker (
           bad_left  <= slip_reload;
         end
 
-        // slips count only from the first word of a taken-over phase, because the words
-        // still prefetched at the old phase would otherwise declare a second slip
         if (slip_count && bad_left == 8'd0) begin
-          slip_armed <= 1'b0;
+          phase_settled <= 1'b0;
         end else if (res_fresh) begin
-          slip_armed <= 1'b1;
+          phase_settled <= 1'b1;
         end
       end
     end

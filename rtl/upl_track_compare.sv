@@ -11,6 +11,7 @@ module upl_track_compare #(
   input  logic [META_W-1:0] in_meta,
   output logic              out_valid,
   output logic [15:0]       match,
+  output logic [6:0]        count,
   output logic [META_W-1:0] out_meta
 );
 
@@ -25,6 +26,7 @@ module upl_track_compare #(
   logic [15:0]           candidates_qq;
   logic [META_W-1:0]     meta_qq;
   logic                  valid_qq;
+  logic [6:0]            selected;
 
   // candidate j is window bits j to j+63
   for (genvar j = 0; j < 16; j++) begin : g_candidate
@@ -67,11 +69,19 @@ module upl_track_compare #(
     end
   end
 
-  // stage 3: tolerance test
+  // stage 3: tolerance test, and the count of a single candidate
+  always_comb begin
+    selected = 7'd0;
+    for (int j = 0; j < 16; j++) begin
+      selected = selected | (total_q[j] & {7{candidates_qq[j]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 16; j++) begin
       match[j] <= candidates_qq[j] && (total_q[j] <= tolerance);
     end
+    count    <= selected;
     out_meta <= meta_qq;
     if (rst) begin
       out_valid <= 1'b0;

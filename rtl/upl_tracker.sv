@@ -40,6 +40,7 @@ module upl_tracker (
     PICK,
     TEST_START,
     TEST,
+    RANK,
     ACCEPT,
     CONFIRM_FILL,
     CONFIRM,
@@ -74,7 +75,11 @@ module upl_tracker (
 
   // round
   logic             fit_found;
+  logic             fit_unique;
   logic [14:0]      fit_phase;
+  logic [10:0]      fit_total;
+  logic [10:0]      candidate_total;
+  logic             best_fit;
   logic [15:0]      vector;
   logic [10:0]      vector_step;
   logic [3:0]       vector_first;
@@ -115,6 +120,7 @@ module upl_tracker (
   logic             hit_now;
   logic             hit_next;
   logic             restart;
+  logic [8:0]       flush_word;
   logic             issue;
   logic             request_on;
   logic             granted;
@@ -134,6 +140,7 @@ module upl_tracker (
   logic [META_W-1:0] window_meta;
   logic             result_valid;
   logic [15:0]      result_match;
+  logic [6:0]       result_count;
   logic [META_W-1:0] result_meta;
   logic             result_current;
   logic [1:0]       result_kind;
@@ -268,6 +275,9 @@ module upl_tracker (
     end
   end
 
+  // the buffer may have been captured again since the last check, so start empties the queue
+  assign flush_word = start ? 9'd0 : want_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_count     <= 3'd0;
@@ -276,11 +286,11 @@ module upl_tracker (
       request_index   <= 10'd0;
       inflight        <= 3'd0;
       generation      <= 4'd0;
-    end else if (restart) begin
+    end else if (start || restart) begin
       queue_count     <= 3'd0;
-      head_index      <= {1'b0, want_word};
-      head_index_next <= {1'b0, want_word} + 10'd1;
-      request_index   <= {1'b0, want_word};
+      head_index      <= {1'b0, flush_word};
+      head_index_next <= {1'b0, flush_word} + 10'd1;
+      request_index   <= {1'b0, flush_word};
       inflight        <= 3'd0;
       generation      <= generation + 4'd1;
     end else begin
@@ -325,6 +335,7 @@ module upl_tracker (
     .in_meta    (window_meta),
     .out_valid  (result_valid),
     .match      (result_match),
+    .count      (result_count),
     .out_meta   (result_meta)
   );
 
@@ -343,6 +354,9 @@ module upl_tracker (
   end
 
   assign accept_reduced = 15'((accept_sum >= period) ? accept_sum - period : accept_sum);
+
+  // the fitting candidate with the lowest total over the block is taken, if no other ties it
+  assign best_fit = fit_found && fit_unique;
 
   // control
   always_ff @(posedge clk) begin
@@ -445,7 +459,7 @@ module upl_tracker (
                 epoch        <= epoch + 2'd1;
                 state        <= PICK;
               end else if (result_last) begin
-                state      <= fit_found ? ACCEPT : FILL;
+                state      <= best_fit ? ACCEPT : FILL;
                 align      <= 1'b1;
                 fill_count <= 4'd0;
                 accept_count <= 2'd0;
@@ -459,7 +473,7 @@ module upl_tracker (
               vector[vector_first] <= 1'b0;
               state                <= TEST_START;
             end else if (vector_step == last_step) begin
-              state        <= fit_found ? ACCEPT : FILL;
+              state        <= best_fit ? ACCEPT : FILL;
               align        <= 1'b1;
               fill_count   <= 4'd0;
               accept_count <= 2'd0;
@@ -471,33 +485,39 @@ module upl_tracker (
             end
           end
 
+          // word 0 is tested again for its count
           TEST_START: begin
-            sequence_run   <= 1'b1;
-            sequence_kind  <= KIND_TEST;
-            sequence_phase <= phase_add(candidate, {8'd0, step}, step_minus_period);
-            sequence_index <= 4'd1;
-            state          <= TEST;
+            sequence_run    <= 1'b1;
+            sequence_kind   <= KIND_TEST;
+            sequence_phase  <= candidate;
+            sequence_index  <= 4'd0;
+            candidate_total <= 11'd0;
+            state           <= TEST;
           end
 
           TEST: begin
             if (result_current && result_kind == KIND_TEST) begin
+              candidate_total <= candidate_total + {4'd0, result_count};
               if (result_match == 16'd0) begin
                 sequence_run <= 1'b0;
                 epoch        <= epoch + 2'd1;
                 state        <= PICK;
               end else if (result_last) begin
-                if (fit_found) begin
-                  // a second fitting candidate ends the round
-                  align      <= 1'b1;
-                  fill_count <= 4'd0;
-                  state      <= FILL;
-                end else begin
-                  fit_found <= 1'b1;
-                  fit_phase <= candidate;
-                  state     <= PICK;
-                end
+                state <= RANK;
               end
             end
+          end
+
+          RANK: begin
+            if (!fit_found || candidate_total < fit_total) begin
+              fit_found  <= 1'b1;
+              fit_unique <= 1'b1;
+              fit_phase  <= candidate;
+              fit_total  <= candidate_total;
+            end else if (candidate_total == fit_total) begin
+              fit_unique <= 1'b0;
+            end
+            state <= PICK;
           end
 
           ACCEPT: begin
