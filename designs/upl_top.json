@@ -16,6 +16,17 @@
     "rtl/upl_lane.sv",
     "rtl/upl_sync.sv",
     "rtl/upl_clamp.sv",
+    "rtl/upl_reset_sync.sv",
+    "rtl/upl_ahb_slave.sv",
+    "rtl/upl_global_regs.sv",
+    "rtl/upl_lane_regs.sv",
+    "rtl/upl_settings_cdc.sv",
+    "rtl/upl_command_cdc.sv",
+    "rtl/upl_status_cdc.sv",
+    "rtl/upl_snapshot_cdc.sv",
+    "rtl/upl_counter.sv",
+    "rtl/upl_counters.sv",
+    "rtl/upl_power.sv",
     "rtl/upl_top.sv"
   ],
   "inc": [],

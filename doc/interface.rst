@@ -421,7 +421,7 @@ Lane k (0 to 7) starts at 0x100 + 0x40 * k. Offsets:
 
 A COMMAND write with no bit set is ignored with OKAY. With several of LEARN, CHECK and STOP set, the lane takes only the first in that order. CLEAR may be combined with any of them.
 
-STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports, carried to ``hclk`` as one group, so a read never mixes two lane states. A status change reaches these registers within 4 ``hclk`` cycles plus 4 ``clk_core`` cycles. While the clamps are active they read the clamp value, 0. LOCK follows ``res_lock`` through a synchronizer.
+STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports, carried to ``hclk`` as one group, so a read never mixes two lane states. A status change reaches these registers within 6 ``hclk`` cycles plus 4 ``clk_core`` cycles. While the clamps are active they read the clamp value, 0. LOCK follows ``res_lock`` through a synchronizer.
 
 Settings
 --------

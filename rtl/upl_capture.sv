@@ -58,6 +58,6 @@ module upl_capture (
   end
 
   // learning and checking never overlap, so every write is granted
-  a_write_granted : assert property (@(posedge clk) disable iff (rst) cap_gnt == cap_req);
+  a_write_granted : assert property (@(posedge clk) disable iff (rst !== 1'b0) cap_gnt == cap_req);
 
 endmodule

@@ -399,10 +399,10 @@ module upl_checker (
   end
 
   // the checker has first priority at every bank
-  assert property (@(posedge clk) disable iff (rst) (chk_req & ~chk_gnt) == 4'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) (chk_req & ~chk_gnt) == 4'd0);
 
   // fetched words return three cycles after their grant
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     flight_valid[2] && flight_zone[2] != ZONE_0 && flight_zone[2] != ZONE_1
     |-> rd_valid[flight_bank_second[2]] && rd_owner[flight_bank_second[2]] == OWNER);
 

@@ -358,8 +358,8 @@ module upl_search #(
     end
   end
 
-  bank_granted: assert property (@(posedge clk) disable iff (rst) (srch_req & ~srch_gnt) == 4'd0);
+  bank_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0) (srch_req & ~srch_gnt) == 4'd0);
 
-  banks_apart: assert property (@(posedge clk) disable iff (rst) (lag_bank & reference_bank) == 4'd0);
+  banks_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) (lag_bank & reference_bank) == 4'd0);
 
 endmodule

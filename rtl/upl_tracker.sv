@@ -582,6 +582,6 @@ module upl_tracker (
   end
 
   // the tracker reads one bank at a time
-  assert property (@(posedge clk) disable iff (rst) $onehot0(return_bank));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(return_bank));
 
 endmodule

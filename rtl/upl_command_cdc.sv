@@ -1,0 +1,65 @@
+module upl_command_cdc (
+  input  logic       hclk,
+  input  logic       host_rst,
+  input  logic       start,
+  input  logic [3:0] command_in,
+  output logic       busy,
+  input  logic       clk_core,
+  input  logic       handshake_rst,
+  output logic       learn,
+  output logic       check,
+  output logic       stop,
+  output logic       clear
+);
+
+  logic       request;
+  logic [3:0] command;
+  logic       acknowledge;
+  logic       acknowledge_seen;
+  logic       request_seen;
+
+  // hclk end
+  always_ff @(posedge hclk) begin
+    if (host_rst) begin
+      request <= 1'b0;
+      command <= 4'd0;
+    end else if (start) begin
+      request <= ~request;
+      command <= command_in;
+    end
+  end
+
+  upl_sync u_acknowledge_sync (
+    .clk (hclk),
+    .rst (host_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  assign busy = request ^ acknowledge_seen;
+
+  // clk_core end
+  upl_sync u_request_sync (
+    .clk (clk_core),
+    .rst (handshake_rst),
+    .d   (request),
+    .q   (request_seen)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (handshake_rst) begin
+      acknowledge <= 1'b0;
+      learn       <= 1'b0;
+      check       <= 1'b0;
+      stop        <= 1'b0;
+      clear       <= 1'b0;
+    end else begin
+      acknowledge <= request_seen;
+      learn       <= (request_seen ^ acknowledge) & command[0];
+      check       <= (request_seen ^ acknowledge) & command[1];
+      stop        <= (request_seen ^ acknowledge) & command[2];
+      clear       <= (request_seen ^ acknowledge) & command[3];
+    end
+  end
+
+endmodule

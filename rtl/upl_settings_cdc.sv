@@ -1,0 +1,76 @@
+module upl_settings_cdc #(
+  parameter int               WIDTH       = 78,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+) (
+  input  logic             hclk,
+  input  logic             host_rst,
+  input  logic             start,
+  input  logic [WIDTH-1:0] data,
+  output logic             busy,
+  input  logic             clk_core,
+  input  logic             core_rst,
+  input  logic             handshake_rst,
+  output logic [WIDTH-1:0] shadow,
+  output logic             loaded
+);
+
+  logic update;
+  logic pending;
+  logic acknowledge;
+  logic acknowledge_seen;
+  logic in_flight;
+  logic update_seen;
+  logic load;
+
+  // hclk end
+  // a reset of either domain leaves the group pending, so it is loaded again
+  // as soon as both ends are out of reset
+  always_ff @(posedge hclk) begin
+    if (host_rst) begin
+      update  <= 1'b0;
+      pending <= 1'b1;
+    end else if (start | (pending & ~in_flight)) begin
+      update  <= ~update;
+      pending <= 1'b0;
+    end
+  end
+
+  upl_sync u_acknowledge_sync (
+    .clk (hclk),
+    .rst (host_rst),
+    .d   (acknowledge),
+    .q   (acknowledge_seen)
+  );
+
+  assign in_flight = update ^ acknowledge_seen;
+  assign busy      = in_flight | pending;
+
+  // clk_core end
+  upl_sync u_update_sync (
+    .clk (clk_core),
+    .rst (handshake_rst),
+    .d   (update),
+    .q   (update_seen)
+  );
+
+  assign load = update_seen ^ acknowledge;
+
+  always_ff @(posedge clk_core) begin
+    if (handshake_rst) begin
+      acknowledge <= 1'b0;
+      loaded      <= 1'b0;
+    end else if (load) begin
+      acknowledge <= update_seen;
+      loaded      <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst) begin
+      shadow <= RESET_VALUE;
+    end else if (load & ~handshake_rst) begin
+      shadow <= data;
+    end
+  end
+
+endmodule
