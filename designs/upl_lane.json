@@ -40,7 +40,18 @@
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=slip_p20",
+      "+test=slip_p100",
+      "+test=slip_p1000",
+      "+test=slip_p32768",
+      "+test=preamble",
+      "+test=square",
+      "+test=lags",
+      "+test=threshold",
+      "+test=commands",
+      "+test=reset"
     ]
   },
   "spec": "doc/spec.rst",
