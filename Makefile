@@ -12,8 +12,9 @@ TOP_FILES   = $(shell $(PYTHON) scripts/design_files.py designs/upl_top.json fil
 all: help
 
 help:
-	@echo "targets: sim lint model synth place early eqcheck floorplan-check signoff"
+	@echo "targets: sim lint model synth place early equivalence floorplan-check signoff"
 
 -include tools/tools.mk
 -include flow/flow.mk
+-include flow/upl_top.mk
 -include tb/bench.mk

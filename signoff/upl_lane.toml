@@ -25,3 +25,11 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+# lane budgets, derived from the top's in the lane's constraints: every port is registered at its pin
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.7]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -30,3 +30,27 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 
 [power]
 workload = "test=workload"
+
+# ports that the specification gives no budget: hresetn as the rest of AHB-Lite, scan at half the period
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "learner_off"]
+input_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "learner_off"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# shift mode keeps the functional budgets in absolute time
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,23 @@
+# settings of the lane's flow, by stage; flow.mk exports them to the scripts
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 1.2
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.0
+export MACRO_CHANNEL = 10.0
+export PLACE_SITE = asap7sc7p5t
+export IO_PIN_LAYER = M5
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
+export TAP_DISTANCE = 25
+
+# power grid
+export PDN_PIN_LAYER = M6
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = 8
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L

@@ -1,0 +1,84 @@
+Runs
+====
+
+Each row is a run that decided something. Its record is the file of the same name. RTL is named by the
+first 12 hex digits of the SHA-256 of the lane's RTL files, concatenated in the order of
+``designs/upl_lane.json``, where it was taken. Timing is at SS with OCV and uncertainty, before clock
+tree synthesis (ideal clocks), so hold figures are before any repair. Area is cells and SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 9 8 9 10 8 18
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``lane_place_1``
+     - first that elaborated, not hashed
+     - global placement
+     - +77.4
+     - 0
+     - -11.4
+     - not run
+     - not run
+     - 6,901 um2, 54%
+   * - ``lane_equivalence_1``
+     - changed under the run
+     - equivalence, no answer
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``lane_scan_check_1``
+     - not hashed
+     - floorplan check, failed
+     - +45.3
+     - 0
+     - -11.9
+     - not run
+     - not run
+     - 54% of 12,922 um2
+   * - ``lane_place_2``
+     - ``ae2a95cd97cf``
+     - global placement, equivalence, floorplan check
+     - +88.2
+     - 0
+     - -11.9
+     - 0
+     - not run
+     - 7,053 um2, 54%
+   * - ``top_constraints_1``
+     - top RTL, lanes as black boxes
+     - synthesis, early constraint check
+     - +111 (synthesis)
+     - 0
+     -
+     -
+     -
+     - top's own cells
+   * - ``top_place_1``
+     - not hashed, before the per-lane clamp enable
+     - global placement
+     - -52.6
+     - -247
+     - -3.9
+     - not run
+     - not run
+     - top cells 2,766 um2 before scan, 18% of the channels' rows
+   * - ``top_place_2``
+     - ``43de94f3ef72``, files of ``designs/upl_top.json``
+     - global placement, early check with a copied configuration
+     - +93.5
+     - 0
+     - -3.4
+     - not run
+     - not run
+     - top cells and taps 3,214 um2, 20.7% of the channels' rows
