@@ -76,9 +76,9 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
    * - ``top_place_2``
      - ``43de94f3ef72``, files of ``designs/upl_top.json``
      - global placement, early check with a copied configuration
-     - +93.5
+     - +101.7
      - 0
-     - -3.4
+     - -9.8
      - not run
      - not run
-     - top cells and taps 3,214 um2, 20.7% of the channels' rows
+     - top cells and taps 3,264 um2, 21.0% of the channels' rows

@@ -22,6 +22,12 @@ sdc = ["constraints/upl_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# the hardened lane, by the abstract and timing views written from its placed database
+[[macro]]
+name = "upl_lane"
+lef = "build/upl_top/lane/upl_lane.lef"
+lib = { slow = "build/upl_top/lane/upl_lane_ss.lib", typical = "build/upl_top/lane/upl_lane_tt.lib", fast = "build/upl_top/lane/upl_lane_ff.lib" }
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

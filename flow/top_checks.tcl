@@ -1,0 +1,84 @@
+# the top's cells are on VDD and VSS, the lanes on VDDL and VSS, and each grid is one connected piece
+proc check_top_supplies {} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set wanted [expr {[[$inst getMaster] getName] eq "upl_lane" ? {VDDL VSS} : {VDD VSS}}]
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ni $wanted} {
+        puts "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on $wanted"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "$open supply pins not connected"
+  }
+  foreach net {VDD VDDL VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# where the top's own cells stand: by the floorplan, only in the north and south channels
+proc report_channels {} {
+  set block [ord::get_db_block]
+  set lane_bottom ""
+  set lane_top ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "upl_lane"} continue
+    set lane_bottom [[$inst getBBox] yMin]
+    set lane_top [[$inst getBBox] yMax]
+  }
+  set north 0
+  set south 0
+  set beside 0
+  set area 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} continue
+    set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    if {[string match TAP* [$master getName]]} continue
+    set y [[$inst getBBox] yMin]
+    if {$y >= $lane_top} {
+      incr north
+    } elseif {$y < $lane_bottom} {
+      incr south
+    } else {
+      incr beside
+    }
+  }
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [$box dx] * [$box dy]}]
+  }
+  puts "channels: $north cells north, $south south, $beside beside the lanes"
+  puts [format "channels: cells and taps %.0f um2, %.1f%% of the rows" [expr {$area / 1e6}] [expr {100.0 * $area / $rows}]]
+  if {$beside} {
+    error "$beside cells stand beside the lanes"
+  }
+}
+
+# As check_endpoints, except that rst_core_n's first synchronizer stages may stand alone: the SDC
+# bounds that port by set_max_delay only, which the timer's check counts as unconstrained.
+proc check_top_endpoints {} {
+  with_output_to_variable log { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
+  set faults {}
+  set bounded {}
+  foreach line [split $log \n] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match "Warning:*" $pin]} continue
+    set sources [lsort -unique [lmap start [get_fanin -to [get_pins $pin] -startpoints_only] { get_full_name $start }]]
+    if {$sources eq {rst_core_n}} {
+      lappend bounded $pin
+    } else {
+      lappend faults $line
+    }
+  }
+  if {[llength $faults] || [regexp {Warning: There (is|are) [0-9]+ (unclocked|combinational loop)} $log]} {
+    puts $log
+    error "unconstrained endpoints, unclocked registers or loops"
+  }
+  puts "endpoints: all constrained; [llength $bounded] bounded by set_max_delay from rst_core_n alone"
+}

@@ -1,0 +1,52 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(LANE_BUILD)
+set views $::env(TOP_BUILD)/lane
+set corner $::env(LANE_VIEW_CORNER)
+
+# one corner a session, because with several loaded every view would get the slow clock-to-output
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x64.lef
+foreach vt {LVT SLVT} {
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source flow/lane_checks.tcl
+
+read_db $build/place.odb
+source $platform/setRC.tcl
+
+# The lane's func SDC is copied without set_driving_cell, because the timing model would
+# otherwise count the driver of the clock port into every arc.
+proc copy_without_drivers {source target} {
+  set lines {}
+  foreach line [split [read [set in [open $source]]] \n] {
+    if {[regexp {^\s*set_driving_cell} $line]} continue
+    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
+      set copy [file rootname $target]_[file tail $inner]
+      copy_without_drivers $inner $copy
+      set line "source $copy"
+    }
+    lappend lines $line
+  }
+  close $in
+  set out [open $target w]
+  puts $out [join $lines \n]
+  close $out
+}
+
+file mkdir $views
+copy_without_drivers constraints/upl_lane_func.sdc $views/view_func.sdc
+read_constraints $views/view_func.sdc
+estimate_parasitics -placement
+
+set name upl_lane_[string tolower $corner]
+write_timing_model -library_name $name $views/$name.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views/upl_lane.lef
+}

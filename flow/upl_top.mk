@@ -1,0 +1,102 @@
+# the top's layout through global placement: settings by stage, then the rules
+
+TOP_BUILD     ?= $(BUILD)/upl_top
+TOP_SDC       := constraints/upl_top.sdc constraints/upl_top_func.sdc constraints/upl_top_learner_off.sdc \
+                 constraints/upl_top_shift.sdc
+TOP_LANE_LEF   = $(TOP_BUILD)/lane/upl_lane.lef
+TOP_LANE_LIB   = $(TOP_BUILD)/lane/upl_lane_ss.lib
+TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_BUILD)/lane/upl_lane_ff.lib $(TOP_BUILD)/lane/upl_lane_tt.lib
+TOP_CELL_LEFS  = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# floorplan
+TOP_CORE_MARGIN    = 1.08
+TOP_LANE_CHANNEL   = 10
+TOP_NORTH_CHANNEL  = 12
+TOP_SOUTH_CHANNEL  = 5
+TOP_LANE_HALO      = 0.54
+TOP_PLACE_SITE     = asap7sc7p5t
+TOP_IO_PIN_LAYER   = M5
+TOP_TAP_CELL_NAME  = TAPCELL_ASAP7_75t_L
+TOP_TAP_DISTANCE   = 25
+
+# power grid
+TOP_PDN_PIN_LAYER  = M9
+
+# placement
+TOP_MIN_ROUTING_LAYER  = M2
+TOP_MAX_ROUTING_LAYER  = M7
+TOP_PLACE_DENSITY      = 0.6
+TOP_SCAN_ENABLE_FANOUT = 24
+TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+TOP_CLAMP_ENABLE_FANOUT = 20
+TOP_CLAMP_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
+
+include tools/top.mk
+
+# The lane's settings are exported under the flow's own names, so the top's are handed to each
+# command on its line under the same names.
+TOP_FLOORPLAN_SETTINGS = TOP_BUILD=$(TOP_BUILD) CORE_MARGIN=$(TOP_CORE_MARGIN) LANE_CHANNEL=$(TOP_LANE_CHANNEL) \
+  NORTH_CHANNEL=$(TOP_NORTH_CHANNEL) SOUTH_CHANNEL=$(TOP_SOUTH_CHANNEL) MACRO_HALO=$(TOP_LANE_HALO) \
+  PLACE_SITE=$(TOP_PLACE_SITE) IO_PIN_LAYER=$(TOP_IO_PIN_LAYER) TAP_CELL_NAME=$(TOP_TAP_CELL_NAME) \
+  TAP_DISTANCE=$(TOP_TAP_DISTANCE)
+TOP_PDN_SETTINGS = TOP_BUILD=$(TOP_BUILD) PDN_PIN_LAYER=$(TOP_PDN_PIN_LAYER)
+TOP_PLACE_SETTINGS = TOP_BUILD=$(TOP_BUILD) MACRO_HALO=$(TOP_LANE_HALO) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) \
+  CLAMP_ENABLE_FANOUT=$(TOP_CLAMP_ENABLE_FANOUT) CLAMP_ENABLE_BUFFER=$(TOP_CLAMP_ENABLE_BUFFER)
+TOP_COMMON = flow/top_setup.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
+
+.PHONY: lane-views floorplan-top pdn-top place-top picture-top early-top
+
+# the lane's abstract, and its timing views at SS, FF and TT from the placed lane
+lane-views: $(TOP_LANE_VIEWS)
+
+$(TOP_LANE_VIEWS) &: $(LANE_BUILD)/place.odb flow/top_lane_views.tcl flow/lane_checks.tcl $(LANE_SDC)
+	@mkdir -p $(TOP_BUILD)/lane
+	for corner in SS FF TT; do \
+	  env TOP_BUILD=$(TOP_BUILD) LANE_VIEW_CORNER=$$corner $(PNR) flow/top_lane_views.tcl \
+	    > $(TOP_BUILD)/lane_views_$$corner.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lane_views_$$corner.log; exit 1; }; \
+	done
+
+floorplan-top: $(TOP_BUILD)/floorplan.odb
+pdn-top: $(TOP_BUILD)/pdn.odb
+place-top: $(TOP_BUILD)/place.odb
+
+$(TOP_BUILD)/floorplan.sig: $(TOP_BUILD)/synth.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_COMMON) flow/top_floorplan.tcl flow/top_plan.py flow/top_clamps.tcl \
+	  flow/scan_swap.tcl $(TOP_FLOORPLAN_SETTINGS)
+
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/floorplan.sig $(TOP_BUILD)/synth.v
+	env $(TOP_FLOORPLAN_SETTINGS) $(PYTHON) flow/top_plan.py $(TOP_BUILD)/synth.v $(TOP_BUILD)/floorplan \
+	  $(TOP_LANE_LEF) $(TOP_CELL_LEFS)
+	env $(TOP_FLOORPLAN_SETTINGS) $(PNR) flow/top_floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/floorplan.log; exit 1; }
+	@grep -E "^(clamps|scan):" $(TOP_BUILD)/floorplan.log
+
+$(TOP_BUILD)/pdn.sig: $(TOP_BUILD)/floorplan.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_COMMON) flow/top_pdn.tcl $(TOP_PDN_SETTINGS)
+
+$(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sig $(TOP_BUILD)/floorplan.odb
+	env $(TOP_PDN_SETTINGS) $(PNR) flow/top_pdn.tcl > $(TOP_BUILD)/pdn.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/pdn.log; exit 1; }
+
+$(TOP_BUILD)/place.sig: $(TOP_BUILD)/pdn.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_COMMON) flow/top_place.tcl flow/top_scan_stitch.tcl \
+	  flow/scan_enable_tree.tcl flow/top_clamp_tree.tcl $(TOP_PLACE_SETTINGS)
+
+$(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sig $(TOP_BUILD)/pdn.odb
+	env $(TOP_PLACE_SETTINGS) $(PNR) flow/top_place.tcl > $(TOP_BUILD)/place.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/place.log; exit 1; }
+	@grep -E "^(wns|tns|hold|channels|endpoints|scan|clamps)" $(TOP_BUILD)/place.log
+
+# picture of the placed top, drawn by OpenROAD (the router draws none)
+picture-top: $(TOP_BUILD)/upl_top_placed.png
+
+$(TOP_BUILD)/upl_top_placed.png: $(TOP_BUILD)/place.odb flow/top_picture.tcl
+	env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top_picture.tcl \
+	  > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
+	cp $@ doc/images/upl_top_placed.png
+
+# constraints and taps on the placed top
+early-top: $(TOP_BUILD)/place.odb
+	signoff run signoff/upl_top.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early -j 8
