@@ -72,7 +72,8 @@
   "spec": "doc/spec.rst",
   "model": "model/upl_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "upl_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -216,6 +216,33 @@ Clocks and modes
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. Timing is signed off at SS (0.63 V, 100 C) and FF, with 5% on-chip variation on cells and nets and 10% on the SRAMs, which have a typical view only. Full scan uses mux-D scan flip-flops in chains of one clock. The lane has eight chains. At the top, each ``clk_core`` chain runs through the same chain of all eight lanes in turn and through the clamps, and the ``hclk`` registers have chains of their own. Clock gates are the kit's ICG behind the wrapper ``upl_clock_gate``, with their test enable on ``scan_en``.
 
+Floorplan
+---------
+
+The block is a strip between the SerDes row (south) and the pattern block (north). Sizes below come from the first synthesis at full size and the placed layouts of both levels.
+
+A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 53% utilization and 1.2:1 its core is 124.9 x 103.7 um, and with a 1.08 um margin the lane is 127.1 x 105.8 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - size
+   * - lanes, eight in one row
+     - 127.1 x 105.8 um each
+   * - channels between lanes and at the east and west edges
+     - 10.3 um (10.4 um at the west edge)
+   * - north channel (the top's own logic, clamps, counters, register arrays)
+     - 12.2 um
+   * - south channel (gearbox input buffers)
+     - 5.1 um
+   * - die
+     - 1,109.4 x 123.1 um, 9.0 to 1
+
+The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,672 cells (4,448 registers and 640 clamps, 3,264 um2), which fills 21% of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
+
+``clk_core`` enters at the north centre and runs along the north channel to the driver above each lane, so that the lanes' port registers see the same latency, and the top balances its own registers to the lanes' clock latency. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
+
 Budgets
 -------
 
@@ -239,4 +266,4 @@ Budgets
    * - SRAM power
      - 3 mW per macro in all (2.8 mW from its Liberty and 0.2 mW added); results that depend on it are estimates
    * - cells
-     - lane 26,000, the top's own 14,000
+     - lane 26,000 planned, 24,722 at N_CORR = 12; the top's own 17,000 (planned 14,000 before the first synthesis gave 16,672)
