@@ -66,7 +66,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=errors",
+      "+test=slips",
+      "+test=patterns",
+      "+test=learn",
+      "+test=ahb",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=power",
+      "+test=counters",
+      "+test=errors +seed=2",
+      "+test=resets +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
