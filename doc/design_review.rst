@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - P = 20 at 100% valid: the checker reads words 0 and 1 in every cycle, and the tracker never gets those banks, so the lane never relocks after a slip.
      - high
      - The checker keeps buffer words 0 to 2 in registers and reads at most one word per checked word. The tracker works on stored live words and may fetch its two words in different cycles.
-     - top ``slips``; lane ``slips``
+     - top ``slips``; lane ``slip_p20``, ``slip_p100``, ``slip_p1000``, ``slip_p32768``
    * - R2
      - SNAPSHOT, then the low counter word read in the next transfer, returns a torn 48-bit value.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A write in the first cycle after ``hresetn`` is lost, and a command during a lane's power-up reset is dropped with OKAY.
      - high
      - The ``hclk`` logic is reset directly by ``hresetn``. A command to a lane that is not READY gets ERROR.
-     - top ``resets``, ``power``
+     - top ``resets``, ``power``; lane ``reset``, ``commands``
    * - R6
      - Registering ``scan_en`` at the partition pin lets chain data stop the shift clock at clock gates.
      - high
@@ -46,22 +46,22 @@ The plan was reviewed against the requirements before design work began. Each fi
      - THRESHOLD = 4 with one capture error at bit 100 of a P = 1,000 stream learns the wrong bit into the pattern.
      - medium
      - The lane reports M(P), and CHECK on a pattern with M(P) above 0 is refused with PATTERN_ERRORS.
-     - top ``threshold``; lane ``threshold``
+     - top ``learn``; lane ``threshold``
    * - R8
      - P = 1,000 with a 512-bit 1010 preamble: a probe from the preamble locks to a wrong phase.
      - high
      - A phase is accepted only when exactly one candidate fits a whole block of 16 live words, and is confirmed on a second block.
-     - top ``patterns``; lane ``patterns``
+     - top ``patterns``; lane ``preamble``
    * - R9
      - Search at L = 1: the crossbar select is one cycle ahead of the SRAM data.
      - medium
      - Each read's requester and tag travel with it through the SRAM stage.
-     - top ``patterns`` (periods 1 to 8); lane ``patterns``
+     - top ``patterns`` (periods 1 to 8); lane ``lags``
    * - R10
      - P = 32,768 with a slip of -1 bit was found only in the tracker's last step.
      - medium
      - Every acquisition runs a full round, so forward and backward slips take the same bounded time.
-     - top ``slips``; lane ``slips``
+     - top ``slips``; lane ``slip_p32768``
    * - R11
      - A central read multiplexer needs about 750 wires across the 12 um north channel.
      - high
@@ -86,7 +86,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A square wave of 128 ones and 128 zeros (P = 256): every single-word probe matches about 65 phases, so a unique match on one word never happens and the check never starts.
      - high
      - Candidates are tested against a block of 16 live words (1,024 bits, more than the period), the fitting candidate with the lowest total of differing bits is accepted, and successive blocks step through every word position of the pattern. With TOLERANCE above 0 the phases next to the true one also fit, and the lowest total tells them apart.
-     - top ``patterns``; lane ``patterns``
+     - top ``patterns``; lane ``square``
    * - C2
      - LAG_MAX written, then ``rst_core_n`` alone: the shadow returns to its reset value while software still reads the written value. With ``hresetn`` alone the reverse. A setting write during ``rst_core_n`` gets OKAY and is lost.
      - high

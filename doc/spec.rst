@@ -35,7 +35,7 @@ The lane has N_CORR correlators (parameter, 4 to 12; 12 in this design). Lags ar
 
 After the last word of a group, the lowest lag of the group whose count is at most THRESHOLD ends the search. Otherwise the next group starts at L0 + N_CORR. In the last group, correlators whose lag lies above LAG_MAX are masked. No read goes past word 1,023; window bits beyond it are read as 0 and are used by no unmasked correlator.
 
-The two streams read two banks in each cycle. Lagged word L0 / 64 + s is read in slot s of the group, and reference word r in slot r + 2, or in slot r + 1 when (L0 / 64) mod 4 is 2, so the two reads never address the same bank. The search runs alone in the lane, so it is never delayed by another requester. A group takes 514 slots, and the next group's reads start in the slot after the last one while the previous group's counts are still being summed and compared. If that group finds the period, the later group is cancelled. The search therefore compares 512 x 64 x N_CORR / 514 pairs per cycle, 99.6% of 64 x N_CORR. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.40 M cycles. When no period is found, the period and minimum count read 0.
+The two streams read two banks in each cycle. Lagged word L0 / 64 + s is read in slot s of the group, and reference word r in slot r + 2, or in slot r + 1 when (L0 / 64) mod 4 is 2, so the two reads never address the same bank. The search runs alone in the lane, so it is never delayed by another requester. A group takes 514 slots, and the next group's reads start in the slot after the last one while the previous group's counts are still being summed and compared. If that group finds the period, the later group is cancelled. The search therefore compares 512 x 64 x N_CORR / 514 pairs per cycle, 99.6% of 64 x N_CORR. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.40 M cycles. When no period is found, the period and minimum count read 0. A search that finds its period in its G-th group spends exactly 514 G + 15 cycles in SEARCH, which SEARCH_CYCLES reports.
 
 Checking
 ~~~~~~~~
@@ -233,11 +233,11 @@ A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four
    * - channels between lanes and at the east and west edges
      - 10.3 um (10.4 um at the west edge)
    * - north channel (the top's own logic, clamps, counters, register arrays)
-     - 12.2 um
+     - 11.9 um (40 rows and the core margin)
    * - south channel (gearbox input buffers)
      - 5.1 um
    * - die
-     - 1,109.4 x 123.1 um, 9.0 to 1
+     - 1,109.4 x 122.9 um, 9.0 to 1
 
 The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,672 cells (4,448 registers and 640 clamps, 3,264 um2), which fills 21% of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
 

@@ -25,6 +25,10 @@ def ceil_to(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
+def floor_to(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
+
+
 def lef_pins(path, macro):
     """Centre of the first shape of each pin of one macro."""
     pins = {}
@@ -76,7 +80,8 @@ def main():
     last_edge = slots[-1] + lane_width
     die_width = round(ceil_to(last_edge + (pitch - lane_width), SITE_WIDTH), 3)
     lane_top = round(lane_y + lane_height, 3)
-    die_height = round(lane_top + ceil_to(north - margin, ROW_HEIGHT) + margin, 3)
+    # whole rows that fit, so the north channel stays within its limit
+    die_height = round(lane_top + floor_to(north - margin, ROW_HEIGHT) + margin, 3)
     core = [margin, margin, round(die_width - margin, 3), round(die_height - margin, 3)]
 
     # cells may sit only in the north and south channels; the rows between the lanes are cut

@@ -100,3 +100,22 @@ $(TOP_BUILD)/upl_top_placed.png: $(TOP_BUILD)/place.odb flow/top_picture.tcl
 # constraints and taps on the placed top
 early-top: $(TOP_BUILD)/place.odb
 	signoff run signoff/upl_top.toml --early $(TOP_BUILD)/placed.def --out $(TOP_BUILD)/early -j 8
+
+# floorplan and scan targets on the placed top, and on a small layout that breaks each of them
+TOP_CHECK_INPUTS = flow/upl_top.mk flow/upl_lane.mk $(TOP_LANE_LEF)
+TOP_BAD_MESSAGES = 'aspect 5.55:1' 'g_lane[3].u_lane out of row' 'between lanes 0 and 1 20.31 um' \
+  'pb_err[2] on south' '1 signal nets above M7' 'stray_buf inside g_lane[4].u_lane' \
+  'g_lane[2].u_clamp.g_bit[72].u_and not above lane 2' 'chain 0 passes lanes 0 2'
+
+.PHONY: floorplan-check-top floorplan-check-top-bad
+
+floorplan-check-top: $(TOP_BUILD)/place.odb
+	$(PYTHON) scripts/check_top_floorplan.py $(TOP_BUILD)/placed.def $(TOP_CHECK_INPUTS) $(TOP_BUILD)/scan_chains.txt
+
+floorplan-check-top-bad: $(TOP_LANE_LEF)
+	! $(PYTHON) scripts/check_top_floorplan.py tests/cases/top_bad.def $(TOP_CHECK_INPUTS) \
+	  > $(TOP_BUILD)/floorplan_check_bad.txt
+	@cat $(TOP_BUILD)/floorplan_check_bad.txt
+	@for message in $(TOP_BAD_MESSAGES); do \
+	  grep -qF -- "$$message" $(TOP_BUILD)/floorplan_check_bad.txt || { echo "missing: $$message"; exit 1; }; \
+	done

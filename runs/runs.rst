@@ -82,3 +82,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - not run
      - not run
      - top cells and taps 3,264 um2, 21.0% of the channels' rows
+   * - ``top_place_3``
+     - as ``top_place_2``
+     - global placement, top floorplan check
+     - +130.1
+     - 0
+     - -4.4
+     - not run
+     - not run
+     - north channel 11.88 um, die 1,109.4 x 122.8 um

@@ -18,7 +18,7 @@ ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E":
 def read_settings(path):
     settings = {}
     for line in open(path):
-        match = re.match(r"^\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
+        match = re.match(r"^(?:export\s+)?(\w+)\s*=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
     return settings
@@ -202,54 +202,70 @@ def check_pins(report, design):
                  f"{signals} pins: gearbox south, all else north, on M4/M5" if not wrong else ", ".join(wrong[:6]))
 
 
-def check_chains(report, design, settings):
-    chains = int(settings["SCAN_CHAINS"])
+def connectivity(design):
+    loads, nets = defaultdict(list), {}
+    for net, data in design["nets"].items():
+        for inst, pin in data["connections"]:
+            pin = pin.replace("\\", "")
+            loads[net].append((inst, pin))
+            nets[inst, pin] = net
+    return loads, nets
+
+
+def follow_chain(design, connections, chain, step):
+    # step(inst, pin) gives the net on which a load carries the chain on, or None
+    loads, nets = connections
     components = design["components"]
-    by_net = {}
-    drives = {}
-    for net, data in design["nets"].items():
-        for inst, pin in data["connections"]:
-            by_net.setdefault(net, []).append((inst, pin))
-            if pin in ("QN", "Y"):
-                drives[inst] = net
-    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
-    port_net = {}
-    for net, data in design["nets"].items():
-        for inst, pin in data["connections"]:
-            if inst == "PIN":
-                port_net[pin] = net
+
     def reached(net, depth=0):
         # loads of a net, looking through the buffers that repair puts on it
         found = []
-        for inst, pin in by_net.get(net, []):
+        for inst, pin in loads.get(net, []):
             master = components.get(inst, ("",))[0]
             if pin == "A" and re.match(r"^(BUF|HB|INV)", master) and depth < 8:
-                found += reached(drives.get(inst), depth + 1)
+                found += reached(nets.get((inst, "Y")), depth + 1)
             else:
-                found.append((inst, pin.replace("\\", "")))
+                found.append((inst, pin))
         return found
+
+    end = ("PIN", f"scan_out[{chain}]")
+    net, passed = nets.get(("PIN", f"scan_in[{chain}]")), []
+    while net is not None:
+        found = reached(net)
+        if end in found:
+            return passed, True
+        following = [load for load in found if step(*load)]
+        if len(following) != 1:
+            break
+        passed.append(following[0])
+        if following[0] in passed[:-1]:
+            break
+        net = step(*following[0])
+    return passed, False
+
+
+def check_chains(report, design, settings):
+    chains = int(settings["SCAN_CHAINS"])
+    components = design["components"]
+    connections = connectivity(design)
+    nets = connections[1]
+    scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+
+    def step(inst, pin):
+        return nets.get((inst, "QN")) if pin == "SI" and inst in scan_flops else None
 
     problems, lengths, seen = [], [], set()
     for chain in range(chains):
-        net, length, ended = port_net.get(f"scan_in[{chain}]"), 0, False
-        end_port = f"scan_out[{chain}]"
-        while net is not None:
-            loads = reached(net)
-            if ("PIN", end_port) in loads:
-                ended = True
-                break
-            following = [inst for inst, pin in loads if pin == "SI" and inst in scan_flops]
-            if len(following) != 1:
-                break
-            flop = following[0]
+        passed, ended = follow_chain(design, connections, chain, step)
+        length = 0
+        for flop, _ in passed:
             if flop in seen:
                 problems.append(f"chain {chain} passes {flop} twice")
-                break
+                continue
             seen.add(flop)
             length += 1
-            net = drives.get(flop)
         if not ended:
-            problems.append(f"chain {chain} does not end on {end_port}")
+            problems.append(f"chain {chain} does not end on scan_out[{chain}]")
         lengths.append(length)
     missing = len(scan_flops - seen)
     if missing:
