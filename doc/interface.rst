@@ -260,7 +260,7 @@ A transfer that meets an ERROR rule is answered with ERROR even if a wait rule a
 Register map
 ------------
 
-Addresses are byte addresses. Fields not listed read as 0 and ignore writes.
+Addresses are byte addresses. Fields not listed read as 0 and ignore writes. The access types are those of the hdl-registers VHDL code generator documentation (section Example): RW is read-write (``r_w``), RO read-only, and WP write-pulse (``wpulse``), which reads as 0 and gives a one-cycle pulse on each write. The lane arrays repeat one register group per lane, as the register arrays there do.
 
 Global group
 ~~~~~~~~~~~~
