@@ -17,4 +17,5 @@ help:
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/upl_top.mk
+-include flow/checks.mk
 -include tb/bench.mk

@@ -1,0 +1,57 @@
+# the UPF against the synthesized netlists, and the power-down simulation
+
+UPF_LEFS_COMMON = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                  $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+UPF_TOP_INPUTS  = UPF_TOP=upl_top UPF_NETLIST=$(TOP_BUILD)/synth.v \
+                  UPF_LEFS="$(UPF_LEFS_COMMON) $(TOP_BUILD)/lane/upl_lane.lef"
+UPF_LANE_INPUTS = UPF_TOP=upl_lane UPF_NETLIST=$(LANE_BUILD)/synth.v \
+                  UPF_LEFS="$(UPF_LEFS_COMMON) $(ASAP7_LEF)/fakeram_256x64.lef"
+UPF_BUILD       = $(BUILD)/upf
+
+.PHONY: upf-check upf-check-bad
+
+# the netlists are read as they stand, so that a check never starts a synthesis
+upf-check: PNR_THREADS = 2
+upf-check: upf/upl_top.upf upf/upl_lane.upf scripts/check_upf.tcl
+	@test -f $(TOP_BUILD)/synth.v -a -f $(TOP_BUILD)/lane/upl_lane.lef || { echo "run synth-top and lane-views first"; exit 1; }
+	@test -f $(LANE_BUILD)/synth.v || { echo "run synth-lane first"; exit 1; }
+	@mkdir -p $(UPF_BUILD)
+	env $(UPF_TOP_INPUTS) UPF_FILE=upf/upl_top.upf $(PNR) scripts/check_upf.tcl > $(UPF_BUILD)/upl_top.log 2>&1; \
+	  rc=$$?; grep -E "^(read:|names:|iso_|UPF)" $(UPF_BUILD)/upl_top.log; exit $$rc
+	env $(UPF_LANE_INPUTS) UPF_FILE=upf/upl_lane.upf $(PNR) scripts/check_upf.tcl > $(UPF_BUILD)/upl_lane.log 2>&1; \
+	  rc=$$?; grep -E "^(read:|names:|UPF)" $(UPF_BUILD)/upl_lane.log; exit $$rc
+
+upf-check-bad: PNR_THREADS = 2
+upf-check-bad: tests/cases/upl_top_bad.upf scripts/check_upf.tcl
+	@test -f $(TOP_BUILD)/synth.v -a -f $(TOP_BUILD)/lane/upl_lane.lef || { echo "run synth-top and lane-views first"; exit 1; }
+	@mkdir -p $(UPF_BUILD)
+	! env $(UPF_TOP_INPUTS) UPF_FILE=tests/cases/upl_top_bad.upf $(PNR) scripts/check_upf.tcl \
+	  > $(UPF_BUILD)/upl_top_bad.log 2>&1
+	@grep -E "^UPF" $(UPF_BUILD)/upl_top_bad.log
+	@grep -qF "no pin, net or port g_lane[3]/u_clamp/g_bit[0]/u_and/B" $(UPF_BUILD)/upl_top_bad.log
+
+# power-down and power-up of the lanes with their outputs unknown, in Icarus (four states)
+POWER_DOWN_BUILD = $(BUILD)/power_down
+POWER_DOWN_RTL   = $(addprefix $(POWER_DOWN_BUILD)/rtl/,$(notdir $(TOP_FILES)))
+POWER_DOWN_FILES = $(POWER_DOWN_RTL) tb/models/kit_cells.sv tb/models/fakeram_256x64.sv \
+                   tests/power_down/upl_power_down_tb.sv
+
+.PHONY: power-down-sim power-down-sim-bad power-down-build
+
+power-down-build:
+	@mkdir -p $(POWER_DOWN_BUILD)
+	$(PYTHON) tests/power_down/prepare_rtl.py $(POWER_DOWN_BUILD)/rtl $(TOP_FILES)
+	iverilog -g2012 -o $(POWER_DOWN_BUILD)/upl_power_down.vvp -s upl_power_down_tb $(POWER_DOWN_FILES) \
+	  > $(POWER_DOWN_BUILD)/compile.log 2>&1 || { grep -v "sorry: constant selects" $(POWER_DOWN_BUILD)/compile.log; exit 1; }
+
+power-down-sim: power-down-build
+	vvp -n $(POWER_DOWN_BUILD)/upl_power_down.vvp > $(POWER_DOWN_BUILD)/run.log 2>&1; \
+	  rc=$$?; grep -E "traffic|POWER-DOWN|^(ERROR|FATAL)" $(POWER_DOWN_BUILD)/run.log | head -n 20; \
+	  test $$rc -eq 0 && tail -n 2 $(POWER_DOWN_BUILD)/run.log | grep -q "^POWER-DOWN PASS" \
+	    && ! grep -qE "^(ERROR|FATAL)|POWER-DOWN FAIL" $(POWER_DOWN_BUILD)/run.log
+
+# the lanes go off without the clamp request, so unknown values reach pb_*
+power-down-sim-bad: power-down-build
+	! vvp -n $(POWER_DOWN_BUILD)/upl_power_down.vvp +skip_isolation > $(POWER_DOWN_BUILD)/run_bad.log 2>&1
+	@grep -E "POWER-DOWN|^FATAL" $(POWER_DOWN_BUILD)/run_bad.log | head -n 4
+	@grep -q "POWER-DOWN FAIL .*unknown pattern-block" $(POWER_DOWN_BUILD)/run_bad.log
