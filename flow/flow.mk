@@ -65,3 +65,53 @@ floorplan-check-bad:
 # constraints and taps on the placed lane
 early-lane: $(LANE_BUILD)/place.odb
 	signoff run signoff/upl_lane.toml --early $(LANE_BUILD)/placed.def --out $(LANE_BUILD)/early
+
+# clock tree, routing and the final layout, timed at SS and FF. options and steps that only the
+# layout tool has come from tools/, and OpenROAD runs the scripts without them.
+-include tools/lane_layout.mk
+export CTS_TOOL_ARGS ?=
+export ROUTED_REPAIR ?=
+LANE_LATE = flow/lane_corners.tcl flow/lane_checks.tcl $(LANE_SDC)
+CTS_SETTINGS = CTS_BUFFER=$(CTS_BUFFER) CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+ROUTE_SETTINGS = MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
+FINAL_SETTINGS = FILL_CELLS="$(FILL_CELLS)"
+LANE_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+           $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
+STAGE_FIGURES = grep -E "^(sram clock|cts|repaired|route|final|drc|antenna|Total +[0-9])|[0-9] (latency|skew|setup skew)$$"
+
+.PHONY: cts-lane route-lane final-lane
+
+cts-lane: $(LANE_BUILD)/cts.odb
+route-lane: $(LANE_BUILD)/route.odb
+final-lane: $(LANE_BUILD)/final.gds
+
+$(LANE_BUILD)/cts.sig: $(LANE_BUILD)/place.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(LANE_LATE) flow/lane_cts.tcl $(CTS_SETTINGS)
+
+$(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.sig $(LANE_BUILD)/place.odb
+	$(PNR) flow/lane_cts.tcl > $(LANE_BUILD)/cts.log 2>&1 || { tail -n 30 $(LANE_BUILD)/cts.log; exit 1; }
+	@$(STAGE_FIGURES) $(LANE_BUILD)/cts.log
+
+$(LANE_BUILD)/route.sig: $(LANE_BUILD)/cts.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(LANE_LATE) flow/lane_route.tcl $(ROUTED_REPAIR) $(ROUTE_SETTINGS)
+
+$(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.sig $(LANE_BUILD)/cts.odb
+	$(PNR) flow/lane_route.tcl > $(LANE_BUILD)/route.log 2>&1 || { tail -n 30 $(LANE_BUILD)/route.log; exit 1; }
+	@$(STAGE_FIGURES) $(LANE_BUILD)/route.log
+
+$(LANE_BUILD)/final.sig: $(LANE_BUILD)/route.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(LANE_LATE) flow/lane_final.tcl flow/lane_gds.py $(FINAL_SETTINGS)
+
+$(LANE_BUILD)/final.def: $(LANE_BUILD)/final.sig $(LANE_BUILD)/route.odb
+	$(PNR) flow/lane_final.tcl > $(LANE_BUILD)/final.log 2>&1 || { tail -n 30 $(LANE_BUILD)/final.log; exit 1; }
+	@$(STAGE_FIGURES) $(LANE_BUILD)/final.log
+
+# the SRAM has no layout in the platform, so it stays an empty cell of its own name in the GDS
+$(LANE_BUILD)/final.gds: $(LANE_BUILD)/final.def
+	klayout -zz -rd def_path=$< -rd out_path=$@ -rd top=upl_lane -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LANE_LEFS)" \
+	  -rd gds="$(LANE_GDS)" -rd empty=fakeram_256x64 \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r flow/lane_gds.py > $(LANE_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(LANE_BUILD)/gds.log; exit 1; }
+	@tail -n 3 $(LANE_BUILD)/gds.log

@@ -91,3 +91,21 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - not run
      - not run
      - north channel 11.88 um, die 1,109.4 x 122.8 um
+   * - ``lane_route_1``
+     - ``ae2a95cd97cf``
+     - final layout and GDS, sign-off failed on clocks and electrical
+     - +77.6 (SS, routed, after the tree)
+     - 0
+     - +11.9 (FF, routed)
+     - 0
+     - 0
+     - cells 4,413 um2, 56%
+   * - ``lane_route_2``
+     - ``ae2a95cd97cf``
+     - final layout and GDS, five sign-off groups passed
+     - +27.8 (SS, routed, after the tree)
+     - 0
+     - +11.9 (FF, routed)
+     - 0
+     - 0
+     - 27,866 cells, 4,402 um2, 56.2%

@@ -1,0 +1,130 @@
+source flow/lane_corners.tcl
+
+read_db $build/place.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}
+
+read_constraints constraints/upl_lane_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+detailed_placement
+
+# every switching input meets a buffer at its pin
+buffer_ports -inputs
+detailed_placement
+
+# the tree builder would put the SRAMs on a macro tree of their own, clocked well before the
+# registers, so their clock pins are taken off the net here and joined to the register tree below
+set block [ord::get_db_block]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# clock tree
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) {*}$::env(CTS_TOOL_ARGS)
+
+# each SRAM gets a buffer of its own, fed like the nearest leaf buffer of the register tree, so that
+# it is clocked with the registers without loading one of their leaves
+proc ungated {net} {
+  while {[$net getName] ne "clk_core"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [[$net getFirstOutput] getInst]
+  if {[dict exists $leaf_buffers [$driver getName]]} continue
+  if {[ungated $net]} {
+    dict set leaf_buffers [$driver getName] $driver
+  }
+}
+
+set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
+set bank 0
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set nearest_distance 1e12
+  dict for {name driver} $leaf_buffers {
+    lassign [$driver getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $driver
+      set nearest_distance $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$bank]
+  set net [odb::dbNet_create $block clknet_sram_$bank]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  puts "sram clock: [[$iterm getInst] getName] from [$feed getName], beside [$nearest getName]"
+  incr bank
+}
+detailed_placement
+
+# port budgets now count from the tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints constraints/upl_lane_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts
+
+# timing repair at both corners, functional mode first
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+# scan shift paths get their own hold repair. the clock is deleted first, so that the mode's
+# constraints define it afresh without a warning.
+delete_clock [all_clocks]
+read_constraints constraints/upl_lane_shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_corners cts_shift
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+delete_clock [all_clocks]
+read_constraints constraints/upl_lane_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+global_connect
+check_placement -verbose
+check_supplies
+check_endpoints
+
+# reports at both corners
+report_corners repaired
+report_clock_skew -scenes ss
+report_clock_skew -scenes ff
+report_clock_latency -scenes ss
+report_clock_latency -scenes ff
+report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $build/cts_setup.rpt
+report_checks -scenes ff -path_delay min -group_path_count 20 > $build/cts_hold.rpt
+report_design_area
+
+write_db $build/cts.odb
