@@ -4,6 +4,7 @@ SYNTH_TOOL   ?= gatesyn
 PNR_TOOL     ?= laypnr
 EQUIV_TOOL   ?= eqcheck
 SIM_TOOL     ?= poppy
+SIM_RUN      ?= $(SIM_TOOL) sim --threads 4
 
 PNR_THREADS  ?= 8
 
