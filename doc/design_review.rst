@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Registering ``scan_en`` at the partition pin lets chain data stop the shift clock at clock gates.
      - high
      - ``scan_en`` drives its own buffer tree to the clock gates' test enables.
-     - scan shift simulation through every chain (not yet built)
+     - scan shift simulation through all eight chains of the placed lane with every functional clock-gate enable at 0 (``make scan-shift-sim``); the top's chains are not yet simulated
    * - R7
      - THRESHOLD = 4 with one capture error at bit 100 of a P = 1,000 stream learns the wrong bit into the pattern.
      - medium
