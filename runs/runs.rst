@@ -109,3 +109,30 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - 27,866 cells, 4,402 um2, 56.2%
+   * - ``top_route_1``
+     - top RTL as ``top_place_2``, lane views from ``lane_route_2``
+     - final layout and GDS, sign-off failed on slew
+     - +58.4 (SS, routed, after the tree)
+     - 0
+     - +13.7 (FF, routed)
+     - 0
+     - 0
+     - top cells 3,514.5 um2
+   * - ``top_route_2``
+     - as ``top_route_1``
+     - final layout and GDS, five sign-off groups passed
+     - +26.2 (SS, routed, after the tree)
+     - 0
+     - +10.1 (FF, routed)
+     - 0
+     - 0
+     - top cells 3,743.3 um2
+   * - ``lane_signoff_1``
+     - as ``lane_route_2``
+     - whole sign-off, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +11.5
+     - 0
+     - 0 router violations; DRC passed
+     - 4,402 um2 of cells, 56.2%

@@ -1,0 +1,17 @@
+name,figure,value
+upl_lane,bench_correlators,12
+upl_lane,bench_error_latency_cycles,5
+upl_lane,bench_search_pairs_per_cycle,764.5
+upl_lane,cell_area_um2,4402.46
+upl_lane,core_area_um2,12949.8
+upl_lane,die_area_um2,13448.2
+upl_lane,excepted_endpoints,0
+upl_lane,exceptions,2
+upl_lane,hold_slack_ns,0.01147
+upl_lane,period_ns,1
+upl_lane,power_mw,23.7039
+upl_lane,search_pairs_per_correlator,63.7083
+upl_lane,setup_slack_ns,0.039759
+upl_lane,synth_cells,24718
+upl_lane,timed_endpoints,24182
+upl_lane,wire_length_um,177630
