@@ -66,9 +66,18 @@ proc check_top_endpoints {} {
   with_output_to_variable log { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
   set faults {}
   set bounded {}
+  set unread {}
   foreach line [split $log \n] {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Warning:*" $pin]} continue
+
+    # an input that the logic never reads (htrans[0]) is listed once clocks are propagated
+    set port [get_ports -quiet $pin]
+    if {$port ne "" && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread $pin
+      continue
+    }
     set sources [lsort -unique [lmap start [get_fanin -to [get_pins $pin] -startpoints_only] { get_full_name $start }]]
     if {$sources eq {rst_core_n}} {
       lappend bounded $pin
@@ -81,4 +90,7 @@ proc check_top_endpoints {} {
     error "unconstrained endpoints, unclocked registers or loops"
   }
   puts "endpoints: all constrained; [llength $bounded] bounded by set_max_delay from rst_core_n alone"
+  if {[llength $unread]} {
+    puts "endpoints: inputs that nothing reads: $unread"
+  }
 }

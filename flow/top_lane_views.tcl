@@ -18,8 +18,17 @@ foreach vt {LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 source flow/lane_checks.tcl
 
-read_db $build/place.odb
 source $platform/setRC.tcl
+
+# the placed lane has ideal clocks, the routed one its own tree and extracted wires
+set source $::env(LANE_VIEW_SOURCE)
+if {$source eq "route"} {
+  read_db $build/final.odb
+} elseif {$source eq "place"} {
+  read_db $build/place.odb
+} else {
+  error "LANE_VIEW_SOURCE is $source, not place or route"
+}
 
 # The lane's func SDC is copied without set_driving_cell, because the timing model would
 # otherwise count the driver of the clock port into every arc.
@@ -42,8 +51,17 @@ proc copy_without_drivers {source target} {
 
 file mkdir $views
 copy_without_drivers constraints/upl_lane_func.sdc $views/view_func.sdc
+if {$source eq "route"} {
+  set ::clock_tree_built 1
+}
 read_constraints $views/view_func.sdc
-estimate_parasitics -placement
+if {$source eq "route"} {
+  set_propagated_clock [all_clocks]
+  read_spef $build/final.spef
+} else {
+  estimate_parasitics -placement
+}
+puts "lane view $corner from the [expr {$source eq "route" ? "routed" : "placed"}] lane"
 
 set name upl_lane_[string tolower $corner]
 write_timing_model -library_name $name $views/$name.lib

@@ -1,4 +1,4 @@
-# the top's layout through global placement: settings by stage, then the rules
+# the top's layout: settings by stage, then the rules
 
 TOP_BUILD     ?= $(BUILD)/upl_top
 TOP_SDC       := constraints/upl_top.sdc constraints/upl_top_func.sdc constraints/upl_top_learner_off.sdc \
@@ -31,6 +31,20 @@ TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 TOP_CLAMP_ENABLE_FANOUT = 20
 TOP_CLAMP_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 
+# clock tree
+TOP_CTS_BUFFER        = BUFx12f_ASAP7_75t_L
+TOP_CTS_WIRE_LAYER    = M6
+TOP_CTS_MAX_SKEW      = 30
+TOP_HOLD_SLACK_MARGIN = 10
+TOP_CLOCK_DELAY_BUFFER  = BUFx4_ASAP7_75t_L
+TOP_CLOCK_DELAY_BUFFERS = 4
+
+# routing
+TOP_ROUTE_ITERATIONS  = 64
+
+# final layout
+TOP_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+
 include tools/top.mk
 
 # The lane's settings are exported under the flow's own names, so the top's are handed to each
@@ -48,13 +62,23 @@ TOP_COMMON = flow/top_setup.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_S
 
 .PHONY: lane-views floorplan-top pdn-top place-top picture-top early-top
 
-# the lane's abstract, and its timing views at SS, FF and TT from the placed lane
+# The lane's abstract, and its timing views at SS, FF and TT. CI takes them from the placed lane,
+# because the routed one takes the lane through its whole flow. LANE_VIEW_SOURCE=route takes them
+# from the final lane with its clock tree, as the top's clock tree and routing need.
+LANE_VIEW_SOURCE ?= place
+LANE_VIEW_DATABASE = $(if $(filter route,$(LANE_VIEW_SOURCE)),$(LANE_BUILD)/final.def,$(LANE_BUILD)/place.odb)
+
 lane-views: $(TOP_LANE_VIEWS)
 
-$(TOP_LANE_VIEWS) &: $(LANE_BUILD)/place.odb flow/top_lane_views.tcl flow/lane_checks.tcl $(LANE_SDC)
+$(TOP_BUILD)/lane/source.sig: FORCE
+	@$(PYTHON) flow/stamp.py $@ LANE_VIEW_SOURCE=$(LANE_VIEW_SOURCE)
+
+$(TOP_LANE_VIEWS) &: $(LANE_VIEW_DATABASE) $(TOP_BUILD)/lane/source.sig flow/top_lane_views.tcl \
+  flow/lane_checks.tcl $(LANE_SDC)
 	@mkdir -p $(TOP_BUILD)/lane
 	for corner in SS FF TT; do \
-	  env TOP_BUILD=$(TOP_BUILD) LANE_VIEW_CORNER=$$corner $(PNR) flow/top_lane_views.tcl \
+	  env TOP_BUILD=$(TOP_BUILD) LANE_VIEW_CORNER=$$corner LANE_VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
+	    $(PNR) flow/top_lane_views.tcl \
 	    > $(TOP_BUILD)/lane_views_$$corner.log 2>&1 || { tail -n 30 $(TOP_BUILD)/lane_views_$$corner.log; exit 1; }; \
 	done
 
@@ -119,3 +143,62 @@ floorplan-check-top-bad: $(TOP_LANE_LEF)
 	@for message in $(TOP_BAD_MESSAGES); do \
 	  grep -qF -- "$$message" $(TOP_BUILD)/floorplan_check_bad.txt || { echo "missing: $$message"; exit 1; }; \
 	done
+
+# Options and steps that only the layout tool has come from tools/, and OpenROAD runs the scripts
+# without them.
+-include tools/top_layout.mk
+TOP_CTS_TOOL_ARGS ?=
+TOP_ROUTED_REPAIR ?=
+
+TOP_LATE = flow/top_corners.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_SDC) $(TOP_LANE_VIEWS)
+TOP_CTS_SETTINGS = TOP_BUILD=$(TOP_BUILD) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) CTS_BUFFER=$(TOP_CTS_BUFFER) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) \
+  CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
+  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_DELAY_BUFFERS=$(TOP_CLOCK_DELAY_BUFFERS)
+TOP_ROUTE_SETTINGS = TOP_BUILD=$(TOP_BUILD) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) \
+  HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTED_REPAIR=$(TOP_ROUTED_REPAIR)
+TOP_FINAL_SETTINGS = TOP_BUILD=$(TOP_BUILD) FILL_CELLS="$(TOP_FILL_CELLS)"
+TOP_STAGE_FIGURES = grep -E "^(clock (tap|trunk)|lane clock|cts|repaired|route|final|drc|antenna|north channel|slew with|Total +[0-9])|[0-9] (latency|skew|setup skew)$$"
+
+.PHONY: cts-top route-top final-top
+
+cts-top: $(TOP_BUILD)/cts.odb
+route-top: $(TOP_BUILD)/route.odb
+final-top: $(TOP_BUILD)/final.gds
+
+$(TOP_BUILD)/cts.sig: $(TOP_BUILD)/place.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_cts.tcl $(TOP_CTS_SETTINGS)
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sig $(TOP_BUILD)/place.odb
+	$(if $(filter route,$(LANE_VIEW_SOURCE)),,$(error the top's clock tree needs the routed lane's views: LANE_VIEW_SOURCE=route))
+	env $(TOP_CTS_SETTINGS) $(PNR) flow/top_cts.tcl > $(TOP_BUILD)/cts.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/cts.log; exit 1; }
+	@$(TOP_STAGE_FIGURES) $(TOP_BUILD)/cts.log
+
+$(TOP_BUILD)/route.sig: $(TOP_BUILD)/cts.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_route.tcl $(TOP_ROUTED_REPAIR) $(TOP_ROUTE_SETTINGS)
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.sig $(TOP_BUILD)/cts.odb
+	env $(TOP_ROUTE_SETTINGS) $(PNR) flow/top_route.tcl > $(TOP_BUILD)/route.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/route.log; exit 1; }
+	@$(TOP_STAGE_FIGURES) $(TOP_BUILD)/route.log
+
+$(TOP_BUILD)/final.sig: $(TOP_BUILD)/route.sig FORCE
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_final.tcl flow/lane_gds.py $(TOP_FINAL_SETTINGS)
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sig $(TOP_BUILD)/route.odb
+	env $(TOP_FINAL_SETTINGS) $(PNR) flow/top_final.tcl > $(TOP_BUILD)/final.log 2>&1 \
+	  || { tail -n 30 $(TOP_BUILD)/final.log; exit 1; }
+	@$(TOP_STAGE_FIGURES) $(TOP_BUILD)/final.log
+
+# the kit's cells and the routed lane's GDS replace their abstracts, and the SRAMs inside the lane
+# stay empty cells of their own name
+TOP_GDS = $(LANE_GDS) $(LANE_BUILD)/final.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(LANE_BUILD)/final.gds
+	klayout -zz -rd def_path=$< -rd out_path=$@ -rd top=upl_top \
+	  -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(abspath $(TOP_LANE_LEF))" \
+	  -rd gds="$(TOP_GDS)" -rd empty=fakeram_256x64 \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r flow/lane_gds.py > $(TOP_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/gds.log; exit 1; }
+	@tail -n 3 $(TOP_BUILD)/gds.log

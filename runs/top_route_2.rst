@@ -82,8 +82,28 @@ arrival to the latest late one, so they hold the OCV derates.
      - 222.0 to 278.0 / 136.6 to 171.6 ps
 
 The lane pins spread by 4 ps after the tree and by 24 ps after routing. The four centre lanes are
-later than the outer ones, so the trunk's routed wires are not as equal as its placement. This was
-not mended. Sign-off's clock checks count only the top's own registers, and they passed.
+later than the outer ones, although the routed trunk segments differ by at most 13 um (68.7 to
+81.6 um between repeaters). Two changes to the route stage were tried in ``build/h_top_route`` and
+not kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - route stage
+     - lane pins at SS
+     - setup at SS after routed repair
+   * - as kept
+     - 304.2 to 327.9 ps
+     - +26.2 ps
+   * - trunk held to M4 to M7
+     - 306.2 to 328.8 ps
+     - -7.2 ps
+   * - trunk at double width and spacing
+     - 304.7 to 323.6 ps
+     - -24.5 ps
+
+The cause of the spread was not found. Sign-off's clock checks count only the top's own registers,
+and they passed.
 
 What was not run: flat timing across the lanes, and every sign-off group other than the five above
 (DRC, LVS, antenna, power grid and IR drop among them).

@@ -22,10 +22,12 @@ sdc = ["constraints/upl_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-# the hardened lane, by the abstract and timing views written from its placed database
+# the hardened lane: its abstract and timing views are written from the placed lane in CI and
+# from the routed lane (LANE_VIEW_SOURCE=route) for the top's clock tree and routing
 [[macro]]
 name = "upl_lane"
 lef = "build/upl_top/lane/upl_lane.lef"
+gds = "build/upl_lane/final.gds"
 lib = { slow = "build/upl_top/lane/upl_lane_ss.lib", typical = "build/upl_top/lane/upl_lane_tt.lib", fast = "build/upl_top/lane/upl_lane_ff.lib" }
 
 [[inserted]]

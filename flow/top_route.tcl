@@ -1,0 +1,102 @@
+source flow/top_corners.tcl
+
+read_db $build/cts.odb
+
+set ::clock_tree_built 1
+read_constraints constraints/upl_top_func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set rules $platform/rcx_patterns.rules
+
+# Share of the horizontal tracks in the north channel that the global routes take, layer by layer.
+# Every lane's register array, counters and clamps talk along this channel.
+proc report_north_channel {} {
+  set block [ord::get_db_block]
+  set lane_top 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "upl_lane"} {
+      set lane_top [expr {max($lane_top, [[$inst getBBox] yMax])}]
+    }
+  }
+  set die [$block getDieArea]
+  set height [expr {[$die yMax] - $lane_top}]
+  set demand [dict create]
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set layer [$guide getLayer]
+      if {[$layer getDirection] ne "HORIZONTAL" || [$box yMin] < $lane_top} continue
+      dict incr demand [$layer getName] [$box dx]
+    }
+  }
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne "HORIZONTAL"} continue
+    set name [$layer getName]
+    if {![dict exists $demand $name]} continue
+    set tracks [expr {$height / [$layer getPitch]}]
+    set capacity [expr {double($tracks) * [$die dx]}]
+    puts [format "north channel %s: %d tracks, %.1f%% of their length in guides" $name $tracks \
+      [expr {100.0 * [dict get $demand $name] / $capacity}]]
+  }
+}
+
+# global route to M7, over the lanes, which block M1 to M6
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+report_north_channel
+estimate_parasitics -global_routing
+report_corners route_global
+
+# repair on the global routes at both corners
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+report_north_channel
+estimate_parasitics -global_routing
+report_corners route_repaired
+
+# Sign-off measures slew on the scan enable nets too, which case analysis holds constant in every
+# mode, and repair skips constant nets. So repair_design runs once with scan_en and test_mode free.
+proc repair_scan_slew {} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 10
+  delete_clock [all_clocks]
+  read_constraints constraints/upl_top_func.sdc
+  set_propagated_clock [all_clocks]
+}
+repair_scan_slew
+detailed_placement
+global_route -congestion_report_file $build/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners route_slew
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# ASAP7 has no antenna rules, so this counts nothing unless the LEF gains some
+puts "antenna [check_antennas]"
+
+# routed timing on extracted wires, and the router's own repair of it where the tools have one
+extract_for_timing $rules $build/route.spef
+report_corners route_extracted
+if {$::env(ROUTED_REPAIR) ne ""} {
+  source $::env(ROUTED_REPAIR)
+  extract_for_timing $rules $build/route.spef
+}
+
+puts "drc [count_violations $build/route_drc.rpt]"
+report_scan_slew
+
+write_db $build/route.odb
+
+report_corners route
+report_lane_clocks
+report_clock_skew -scenes ss
+report_clock_skew -scenes ff
+report_clock_latency -include_internal_latency -scenes ss
+report_clock_latency -include_internal_latency -scenes ff
+report_checks -scenes ss -path_delay max -group_path_count 20 -fields {slew capacitance fanout} > $build/route_setup.rpt
+report_checks -scenes ff -path_delay min -group_path_count 20 > $build/route_hold.rpt
