@@ -241,7 +241,7 @@ A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four
 
 The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,672 cells (4,448 registers and 640 clamps, 3,264 um2), which fills 21% of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
 
-``clk_core`` enters at the north centre and runs along the north channel to the driver above each lane, so that the lanes' port registers see the same latency, and the top balances its own registers to the lanes' clock latency. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
+``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 480.8 um to the driver above each lane, so that the lanes' port registers see the same latency. The top's own registers hang on a short chain of delay buffers from the same branch points, sized from the lanes' timing views, so that they are balanced to the lanes' clock latency. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
 
 Budgets
 -------
