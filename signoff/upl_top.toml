@@ -62,3 +62,62 @@ output_ns = [0.0, 0.55]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "NONSEQ and SEQ transfers are served alike, so only htrans[1] is decoded"
+
+# clock-domain crossings, as the specification's crossing table lists them
+[[crossing]]
+scheme = "static"
+modes = ["learner_off"]
+from = ["g_lane[*].u_status_cdc.lock_core"]
+reason = "in learner_off the clamps hold every lane output at 0, so the lock bit into its synchronizer is constant"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_command_cdc.acknowledge", "g_lane[*].u_command_cdc.request", "g_lane[*].u_settings_cdc.acknowledge", "g_lane[*].u_settings_cdc.update", "g_lane[*].u_status_cdc.acknowledge", "g_lane[*].u_status_cdc.lock_core", "g_lane[*].u_status_cdc.request", "u_global.clamp_en", "u_global.lane_rst", "u_power.clamp_active", "u_power.ready", "u_preload_cdc.acknowledge", "u_preload_cdc.update", "u_snapshot_cdc.done", "u_snapshot_cdc.request"]
+reason = "handshake toggles, LOCK, READY, CLAMP_ACTIVE, CLAMP_EN and LANE_RST, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["u_host_reset_core.u_sync.stage1"]
+reason = "hresetn enters clk_core through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.u_sync.stage1", "u_core_reset_hclk.u_sync.stage1"]
+reason = "rst_core_n is asynchronous and enters each domain through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_global.preload"]
+to = ["u_preload_cdc.shadow"]
+reason = "PRELOAD is held while its update toggle crosses, and the shadow loads on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_regs.lag_max", "g_lane[*].u_regs.lag_min", "g_lane[*].u_regs.lock_words", "g_lane[*].u_regs.slip_bits", "g_lane[*].u_regs.slip_words", "g_lane[*].u_regs.threshold", "g_lane[*].u_regs.tolerance"]
+to = ["g_lane[*].u_settings_cdc.shadow"]
+reason = "a lane's settings are held while its update toggle crosses, and the shadow loads on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_command_cdc.command"]
+to = ["g_lane[*].u_command_cdc.check", "g_lane[*].u_command_cdc.clear", "g_lane[*].u_command_cdc.learn", "g_lane[*].u_command_cdc.stop"]
+reason = "the command code is held while its request toggle crosses, and the pulses are taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_status_cdc.held"]
+to = ["g_lane[*].u_status_cdc.status"]
+reason = "the status group is held while its request toggle crosses, and the hclk copy loads on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_counters.u_bits.snapshot", "g_lane[*].u_counters.u_bits.snapshot_wrap", "g_lane[*].u_counters.u_errors.snapshot", "g_lane[*].u_counters.u_errors.snapshot_wrap"]
+to = ["hrdata"]
+reason = "snapshots change only while SNAP_BUSY is set, which clears on the synchronized done toggle, and snapshot reads wait while it is set"
