@@ -136,3 +136,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0 router violations; DRC passed
      - 4,402 um2 of cells, 56.2%
+   * - ``top_signoff_1``
+     - as ``top_route_2``
+     - whole sign-off, SIGNOFF FAIL (gatesim, structure, crossings, record)
+     - +28.5
+     - 0
+     - +9.4
+     - 0
+     - 0 router violations; DRC passed
+     - 3,743 um2 of the top's cells
