@@ -97,3 +97,8 @@ The plan was reviewed against the requirements before design work began. Each fi
      - medium
      - Both counters wrap modulo 2^48 and set a sticky WRAP flag, which SNAPSHOT copies. CLEAR loads PRELOAD, so a test can start near 2^48.
      - top ``counters``
+   * - F1
+     - Found in the top's gate-level simulation: from a random start the lane's reset register can read released at the first clock edge, before the top's power control has put the lane into reset, so the lane's assertions (``bank_granted`` in the search first) judge a random state and stop the run.
+     - medium
+     - Open: arm the lane's assertions with the first reset. The function is unaffected, because no output is judged before reset.
+     - top gate-level simulation in the whole sign-off run (``runs/top_signoff_1.rst``)
