@@ -100,5 +100,5 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - F1
      - Found in the top's gate-level simulation: from a random start the lane's reset register can read released at the first clock edge, before the top's power control has put the lane into reset, so the lane's assertions (``bank_granted`` in the search first) judge a random state and stop the run.
      - medium
-     - Open: arm the lane's assertions with the first reset. The function is unaffected, because no output is judged before reset.
+     - Fixed in both benches: every assertion is held off (``$assertoff``) until the resets have acted, 8 clock edges in the lane's bench and 16 in the top's. The design is unchanged, because no output is judged before reset.
      - top gate-level simulation in the whole sign-off run (``runs/top_signoff_1.rst``)
