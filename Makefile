@@ -12,11 +12,16 @@ TOP_FILES   = $(shell $(PYTHON) scripts/design_files.py designs/upl_top.json fil
 all: help
 
 help:
-	@echo "targets: synth-lane place-lane cts-lane route-lane final-lane equivalence-lane floorplan-check early-lane lane-views synth-top place-top floorplan-check-top early-top cts-top route-top final-top picture-lane picture-top upf-check power-down-sim reset-x-sim scan-shift-sim"
+	@echo "targets: signoff views synth-lane place-lane cts-lane route-lane final-lane equivalence-lane floorplan-check early-lane lane-views synth-top place-top floorplan-check-top early-top cts-top route-top final-top picture-lane picture-top upf-check power-down-sim reset-x-sim scan-shift-sim"
 
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/upl_top.mk
 -include flow/checks.mk
 -include flow/sims.mk
+-include flow/flat.mk
+-include flow/clamp.mk
+-include flow/reports.mk
+-include flow/views.mk
+-include flow/signoff.mk
 -include tb/bench.mk
