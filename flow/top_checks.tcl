@@ -94,3 +94,20 @@ proc check_top_endpoints {} {
     puts "endpoints: inputs that nothing reads: $unread"
   }
 }
+
+# A lane's outputs must reach their clamps with no cell between, because a VDD buffer there would
+# float while the lane is off. Repair is kept off these nets, so its buffers go behind the clamps.
+proc hold_lane_output_nets {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "upl_lane"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      $net setDoNotTouch 1
+      incr held
+    }
+  }
+  puts "lane outputs: $held nets kept free of repair"
+}

@@ -1,6 +1,7 @@
 source flow/top_corners.tcl
 
 read_db $build/place.odb
+hold_lane_output_nets
 
 read_constraints constraints/upl_top_func.sdc
 source $platform/setRC.tcl

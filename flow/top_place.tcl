@@ -1,6 +1,7 @@
 source flow/top_setup.tcl
 
 read_db $build/pdn.odb
+hold_lane_output_nets
 read_constraints constraints/upl_top_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
