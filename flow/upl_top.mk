@@ -1,6 +1,10 @@
 # the top's layout: settings by stage, then the rules
 
-TOP_BUILD     ?= $(BUILD)/upl_top
+# The top takes the lane's abstract and timing views from the routed lane, as its clock tree and
+# routing need. LANE_VIEW_SOURCE=place takes them from the placed lane, so that the top can be placed
+# and checked early (CI does this). The two are built in folders of their own.
+LANE_VIEW_SOURCE ?= route
+TOP_BUILD     ?= $(BUILD)/upl_top$(if $(filter place,$(LANE_VIEW_SOURCE)),_early)
 TOP_SDC       := constraints/upl_top.sdc constraints/upl_top_func.sdc constraints/upl_top_learner_off.sdc \
                  constraints/upl_top_shift.sdc
 TOP_LANE_LEF   = $(TOP_BUILD)/lane/upl_lane.lef
@@ -62,10 +66,7 @@ TOP_COMMON = flow/top_setup.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_S
 
 .PHONY: lane-views floorplan-top pdn-top place-top picture-top early-top
 
-# The lane's abstract, and its timing views at SS, FF and TT. CI takes them from the placed lane,
-# because the routed one takes the lane through its whole flow. LANE_VIEW_SOURCE=route takes them
-# from the final lane with its clock tree, as the top's clock tree and routing need.
-LANE_VIEW_SOURCE ?= place
+# the lane's abstract, and its timing views at SS, FF and TT
 LANE_VIEW_DATABASE = $(if $(filter route,$(LANE_VIEW_SOURCE)),$(LANE_BUILD)/final.def,$(LANE_BUILD)/place.odb)
 
 lane-views: $(TOP_LANE_VIEWS)
@@ -120,6 +121,14 @@ $(TOP_BUILD)/upl_top_placed.png: $(TOP_BUILD)/place.odb flow/top_picture.tcl
 	env TOP_BUILD=$(TOP_BUILD) QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/top_picture.tcl \
 	  > $(TOP_BUILD)/picture.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture.log; exit 1; }
 	cp $@ doc/images/upl_top_placed.png
+
+# the routed top, from its final DEF
+picture-top-routed: $(TOP_BUILD)/upl_top_routed.png
+
+$(TOP_BUILD)/upl_top_routed.png: $(TOP_BUILD)/final.def flow/top_picture.tcl
+	env TOP_BUILD=$(TOP_BUILD) PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_init \
+	  flow/top_picture.tcl > $(TOP_BUILD)/picture_routed.log 2>&1 || { tail -n 20 $(TOP_BUILD)/picture_routed.log; exit 1; }
+	cp $@ doc/images/upl_top_routed.png
 
 # constraints and taps on the placed top
 early-top: $(TOP_BUILD)/place.odb

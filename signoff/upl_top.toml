@@ -22,8 +22,8 @@ sdc = ["constraints/upl_top_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
-# the hardened lane: its abstract and timing views are written from the placed lane in CI and
-# from the routed lane (LANE_VIEW_SOURCE=route) for the top's clock tree and routing
+# the hardened lane: its abstract, and its timing views written one corner a session, from the
+# routed lane
 [[macro]]
 name = "upl_lane"
 lef = "build/upl_top/lane/upl_lane.lef"
