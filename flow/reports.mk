@@ -1,0 +1,105 @@
+# own reports on the routed layouts: clock trees and Vt mix, and maps of the sign-off IR drop
+
+REPORTS_BUILD = $(BUILD)/reports
+CLOCK_BUILD   = $(REPORTS_BUILD)/clock
+IR_BUILD      = $(REPORTS_BUILD)/ir
+REPORT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+LANE_MODES = func shift
+TOP_MODES  = func learner_off shift
+REPORT_CORNERS = ss ff
+
+# cell views of a corner (SS or FF) for the threshold voltages given
+report_cell_libs = $(foreach vt,$(2),$(REPORT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(REPORT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(REPORT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(REPORT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(REPORT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+
+# The SRAM has a typical view only, which serves every corner. The top reads it too, because its
+# SDC derates the SRAMs for flat timing.
+report_libs_upl_lane = $(call report_cell_libs,$(1),LVT SLVT) $(REPORT_LIB_DIR)/fakeram_256x64.lib
+report_libs_upl_top  = $(call report_cell_libs,$(1),LVT SLVT) $(TOP_BUILD)/lane/upl_lane_$(2).lib \
+  $(REPORT_LIB_DIR)/fakeram_256x64.lib
+
+# one session of the clock report; arguments: level, build folder, mode, corner, SDC, views, output
+clock_report = env REPORT_LEVEL=$(1) REPORT_DB=$(2)/final.odb REPORT_SPEF=$(2)/final.spef REPORT_MODE=$(3) \
+  REPORT_CORNER=$(4) REPORT_SDC=$(5) REPORT_LIBS="$(6)" REPORT_DIR=$(CLOCK_BUILD) \
+  $(PNR) flow/clock_report.tcl > $(7) 2>&1
+CLOCK_LINES = grep -E '^(sinks|insertion|skew|slew|slvt|verdict|FAIL) '
+
+.PHONY: clock-report clock-report-bad ir-maps ir-maps-bad
+
+# The layouts are read as they stand, so that a report never starts a layout run. Each session
+# is one level, mode and corner, so that every figure is timed as sign-off times it.
+LANE_SESSIONS = $(foreach mode,$(LANE_MODES),$(foreach corner,$(REPORT_CORNERS),$(CLOCK_BUILD)/upl_lane.$(mode).$(corner).txt))
+TOP_SESSIONS  = $(foreach mode,$(TOP_MODES),$(foreach corner,$(REPORT_CORNERS),$(CLOCK_BUILD)/upl_top.$(mode).$(corner).txt))
+
+clock-report: $(LANE_SESSIONS) $(TOP_SESSIONS)
+	@cat $^ | $(CLOCK_LINES) | grep -vE '^(verdict|FAIL) ' > $(CLOCK_BUILD)/summary.txt
+	@echo "clock report: $(words $^) sessions passed, figures in $(CLOCK_BUILD)/summary.txt"
+
+# a session's file is LEVEL.MODE.CORNER.txt
+session_mode   = $(word 1,$(subst ., ,$*))
+session_corner = $(word 2,$(subst ., ,$*))
+session_tag    = $(CORNER_TAG_$(session_corner))
+CORNER_TAG_ss  = SS
+CORNER_TAG_ff  = FF
+
+$(CLOCK_BUILD)/upl_lane.%.txt: PNR_THREADS = 2
+$(CLOCK_BUILD)/upl_lane.%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call clock_report,upl_lane,$(LANE_BUILD),$(session_mode),$(session_corner),constraints/upl_lane_$(session_mode).sdc,$(call report_libs_upl_lane,$(session_tag)),$@); \
+	  rc=$$?; $(CLOCK_LINES) $@; exit $$rc
+
+$(CLOCK_BUILD)/upl_top.%.txt: PNR_THREADS = 2
+$(CLOCK_BUILD)/upl_top.%.txt: FORCE
+	@mkdir -p $(@D)
+	@$(call clock_report,upl_top,$(TOP_BUILD),$(session_mode),$(session_corner),constraints/upl_top_$(session_mode).sdc,$(call report_libs_upl_top,$(session_tag),$(session_corner)),$@); \
+	  rc=$$?; $(CLOCK_LINES) $@; exit $$rc
+
+# two bad inputs: an SDC whose clock-path slew limit the lane's tree breaks, and a top whose
+# views leave out the SLVT cells
+clock-report-bad: PNR_THREADS = 2
+clock-report-bad:
+	@mkdir -p $(CLOCK_BUILD)
+	@! $(call clock_report,upl_lane,$(LANE_BUILD),func,ss,tests/cases/upl_lane_clock_slew_bad.sdc,$(call report_libs_upl_lane,SS),$(CLOCK_BUILD)/bad_slew.txt)
+	@$(CLOCK_LINES) $(CLOCK_BUILD)/bad_slew.txt | grep -E '^(slew|FAIL|verdict) '
+	@grep -qE '^FAIL .*clk_core slew [0-9.]+ ps at .* is over the SDC.s limit of 20.0 ps' $(CLOCK_BUILD)/bad_slew.txt
+	@! $(call clock_report,upl_top,$(TOP_BUILD),func,ff,constraints/upl_top_func.sdc,$(call report_cell_libs,FF,LVT) $(TOP_BUILD)/lane/upl_lane_ff.lib $(REPORT_LIB_DIR)/fakeram_256x64.lib,$(CLOCK_BUILD)/bad_views.txt)
+	@$(CLOCK_LINES) $(CLOCK_BUILD)/bad_views.txt
+	@grep -qE '^FAIL .*cells of [0-9]+ masters have no timing view, such as [A-Za-z0-9_]+_SL$$' $(CLOCK_BUILD)/bad_views.txt
+	@echo "clock report: both bad inputs failed as expected"
+
+# IR-drop maps of the sign-off command's ir folders. A later sign-off run of a level lands in its own
+# folder, so each is a variable.
+IR_DIR_LANE ?= $(BUILD)/signoff/upl_lane/ir
+IR_DIR_TOP  ?= $(BUILD)/signoff/upl_top/ir
+SRAM_POWER   = each SRAM draws 3 mW (its Liberty gives 2.8 mW at 1 GHz)
+
+# nodes on these instances carry the SRAM power: the SRAM macros in a lane, and the lanes at the top
+ir_maps = $(PYTHON) scripts/ir_maps.py --level $(1) --sram-instances '$(2)' --assumption "$(SRAM_POWER)" $(3) $(4)
+
+ir-maps:
+	@$(call ir_maps,upl_lane,u_sram\.u_ram$$,$(IR_DIR_LANE),$(IR_BUILD)/upl_lane)
+	@$(call ir_maps,upl_top,u_lane$$,$(IR_DIR_TOP),$(IR_BUILD)/upl_top)
+
+# three bad copies of the lane's VDDL results: an empty CSV, one cut inside a line, and one cut
+# after a whole line, which only the sign-off log's worst drop exposes
+IR_BAD = $(IR_BUILD)/bad
+
+ir-maps-bad:
+	@test -f $(IR_DIR_LANE)/VDDL.voltage.csv -a -f $(IR_DIR_LANE)/VDDL.log || { echo "no VDDL results in $(IR_DIR_LANE)"; exit 1; }
+	@rm -rf $(IR_BAD)
+	@for case in empty cut_line cut_rows; do mkdir -p $(IR_BAD)/$$case; cp $(IR_DIR_LANE)/VDDL.log $(IR_BAD)/$$case/; done
+	@: > $(IR_BAD)/empty/VDDL.voltage.csv
+	@head -c 100000 $(IR_DIR_LANE)/VDDL.voltage.csv > $(IR_BAD)/cut_line/VDDL.voltage.csv
+	@head -n 1000 $(IR_DIR_LANE)/VDDL.voltage.csv > $(IR_BAD)/cut_rows/VDDL.voltage.csv
+	@for case in empty cut_line cut_rows; do \
+	  ! $(call ir_maps,upl_lane,u_sram\.u_ram$$,$(IR_BAD)/$$case,$(IR_BAD)/$$case/maps) > $(IR_BAD)/$$case.txt || exit 1; \
+	  cat $(IR_BAD)/$$case.txt; \
+	done
+	@grep -q "^FAIL .*VDDL.voltage.csv is empty" $(IR_BAD)/empty.txt
+	@grep -q "^FAIL .*VDDL.voltage.csv is cut: its last line has no line break" $(IR_BAD)/cut_line.txt
+	@grep -q "^FAIL VDDL: worst drop .* so the CSV is cut or from another run" $(IR_BAD)/cut_rows.txt
+	@echo "ir maps: the three bad inputs failed as expected"
