@@ -128,6 +128,19 @@ foreach iterm $sinks {
 dict for {k count} $counts {
   puts "clock tap $k: x [format %.1f [ord::dbu_to_microns [lindex $lane_x $k]]] um, $count registers"
 }
+
+# a chain beside a lane that no register is nearest to drives nothing, so it is taken out again
+foreach k [dict keys $register_taps] {
+  if {[dict exists $counts $k]} continue
+  for {set i 1} {$i <= $::env(CLOCK_DELAY_BUFFERS)} {incr i} {
+    set inst [$block findInst clk_register_delay_${k}_$i]
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+  dict unset register_taps $k
+  puts "clock tap $k: no registers, delay chain removed"
+}
 puts [format "clock trunk: %.1f um from the root to every tap" \
   [ord::dbu_to_microns [expr {round(abs([middle {0 1 2 3}] - $root_x) + abs([middle {0 1}] - [middle {0 1 2 3}]) \
     + abs([lindex $lane_x 0] - [middle {0 1}]))}]]]
