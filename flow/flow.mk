@@ -13,7 +13,7 @@ PDN_SETTINGS = PDN_PIN_LAYER=$(PDN_PIN_LAYER)
 PLACE_SETTINGS = MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   PLACE_DENSITY=$(PLACE_DENSITY) SCAN_ENABLE_FANOUT=$(SCAN_ENABLE_FANOUT) SCAN_ENABLE_BUFFER=$(SCAN_ENABLE_BUFFER)
 
-.PHONY: floorplan-lane pdn-lane place-lane picture-lane floorplan-check floorplan-check-bad early-lane
+.PHONY: floorplan-lane pdn-lane place-lane picture-lane picture-lane-routed floorplan-check floorplan-check-bad early-lane
 
 # stages: each stamp changes only with the content of the stage's inputs and settings and with the
 # stamp before it, so a run restarts at the first stage whose inputs changed
@@ -51,6 +51,15 @@ $(LANE_BUILD)/upl_lane_placed.png: $(LANE_BUILD)/place.odb flow/picture.tcl
 	  || { tail -n 20 $(LANE_BUILD)/picture.log; exit 1; }
 	mkdir -p doc/images
 	cp $@ doc/images/upl_lane_placed.png
+
+# the routed lane, drawn the same way from its final DEF
+picture-lane-routed: $(LANE_BUILD)/upl_lane_routed.png
+
+$(LANE_BUILD)/upl_lane_routed.png: $(LANE_BUILD)/final.def flow/picture.tcl
+	PICTURE_STAGE=routed QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl \
+	  > $(LANE_BUILD)/picture_routed.log 2>&1 || { tail -n 20 $(LANE_BUILD)/picture_routed.log; exit 1; }
+	mkdir -p doc/images
+	cp $@ doc/images/upl_lane_routed.png
 
 # floorplan and scan targets on the placed lane, and on a small layout that breaks each of them
 floorplan-check: $(LANE_BUILD)/place.odb

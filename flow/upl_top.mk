@@ -64,7 +64,7 @@ TOP_PLACE_SETTINGS = TOP_BUILD=$(TOP_BUILD) MACRO_HALO=$(TOP_LANE_HALO) MIN_ROUT
   CLAMP_ENABLE_FANOUT=$(TOP_CLAMP_ENABLE_FANOUT) CLAMP_ENABLE_BUFFER=$(TOP_CLAMP_ENABLE_BUFFER)
 TOP_COMMON = flow/top_setup.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 
-.PHONY: lane-views floorplan-top pdn-top place-top picture-top early-top
+.PHONY: lane-views floorplan-top pdn-top place-top picture-top picture-top-routed early-top
 
 # the lane's abstract, and its timing views at SS, FF and TT
 LANE_VIEW_DATABASE = $(if $(filter route,$(LANE_VIEW_SOURCE)),$(LANE_BUILD)/final.def,$(LANE_BUILD)/place.odb)
