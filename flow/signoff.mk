@@ -1,0 +1,44 @@
+# make signoff: both levels from their sources to GDS, the sign-off command at each level, then the
+# project's own checks, each seen failing on its bad input. Every step runs, and the summary lists
+# them all, so that one failure does not hide the next.
+
+SIGNOFF        ?= signoff
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_BUILD   = $(BUILD)/make_signoff
+
+# the top's layout and every check on it take the routed lane's views
+SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top views picture-lane-routed picture-top-routed \
+  floorplan-check floorplan-check-top upf-check power-down-sim reset-x-sim scan-shift-sim scan-shift-sim-top \
+  flat-timing clamp-check clock-report ir-maps \
+  floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad reset-x-sim-bad scan-shift-sim-bad \
+  scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad ir-maps-bad
+
+.PHONY: signoff layout-lane layout-top signoff-lane signoff-top
+
+signoff:
+	@mkdir -p $(SIGNOFF_BUILD)
+	@rm -f $(SIGNOFF_BUILD)/summary.txt
+	@echo "make signoff at $$(git rev-parse --short=12 HEAD 2>/dev/null || echo 'no checkout')" > $(SIGNOFF_BUILD)/summary.txt
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step LANE_VIEW_SOURCE=route > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
+	    result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  verdict=$$(grep -E "^SIGNOFF " $(SIGNOFF_BUILD)/$$step.log | tail -n 1 | cut -c1-120); \
+	  printf "%-4s  %-24s %5d s  %s\n" $$result $$step $$(( $$(date +%s) - start )) "$$verdict" \
+	    | tee -a $(SIGNOFF_BUILD)/summary.txt; \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed" | tee -a $(SIGNOFF_BUILD)/summary.txt; \
+	test $$failed -eq 0
+
+layout-lane: final-lane
+
+layout-top:
+	$(if $(filter route,$(LANE_VIEW_SOURCE)),,$(error the top's layout needs the routed lane's views: LANE_VIEW_SOURCE=route))
+	$(MAKE) --no-print-directory final-top
+
+# the top's check 'levels' reads the lane's run from the command's own folder, so neither run is moved
+signoff-lane: layout-lane
+	$(SIGNOFF) run signoff/upl_lane.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: layout-top
+	$(SIGNOFF) run signoff/upl_top.toml -j $(SIGNOFF_JOBS)
