@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""usage: cell_models.py NETLIST OUT_DIR LIBERTY..."""
+"""usage: cell_models.py NETLIST... OUT_DIR LIBERTY...
+
+The first netlist holds the top. Modules that one of the netlists defines (hardened blocks) are
+not modelled, and their clock gates are forced through the instance path."""
 import gzip
 import re
 import sys
@@ -51,27 +54,44 @@ endmodule
 ]
 
 
-def read_cell_types(netlist):
-    types = {}
-    gates = []
+def read_modules(netlist, modules):
+    module = None
     in_module_header = False
     with open(netlist) as text:
         for line in text:
             if line.startswith("module "):
+                module = {"cells": {}, "gates": [], "children": []}
+                modules[line.split()[1].split("(")[0]] = module
                 in_module_header = not line.rstrip().endswith(";")
                 continue
             if in_module_header:
                 in_module_header = not line.rstrip().endswith(";")
                 continue
             match = INSTANCE.match(line)
-            if not match or match.group(1) in ("input", "output", "inout", "wire", "assign", "module"):
+            if module is None or not match or match.group(1) in ("input", "output", "inout", "wire", "assign",
+                                                                   "module"):
                 continue
             cell, instance, rest = match.groups()
             connected = not rest.lstrip().startswith(")")
-            types[cell] = types.get(cell, False) or connected
+            module["cells"][cell] = module["cells"].get(cell, False) or connected
+            module["children"].append((cell, instance))
             if cell.startswith("ICG"):
-                gates.append(instance)
-    return types, gates
+                module["gates"].append(instance)
+    return modules
+
+
+def hierarchical(path, instance):
+    # an escaped name ends at white space, so it needs one before the next dot
+    return f"{path}.{instance} " if instance.startswith("\\") else f"{path}.{instance}"
+
+
+def gate_paths(modules, name, path):
+    module = modules[name]
+    paths = [hierarchical(path, instance) for instance in module["gates"]]
+    for cell, instance in module["children"]:
+        if cell in modules:
+            paths += gate_paths(modules, cell, hierarchical(path, instance))
+    return paths
 
 
 def read_liberty(paths, wanted):
@@ -134,10 +154,24 @@ def combinational_model(name, pins):
 
 
 def main():
-    if len(sys.argv) < 4:
+    arguments = sys.argv[1:]
+    netlists = []
+    while arguments and arguments[0].endswith(".v"):
+        netlists.append(arguments.pop(0))
+    if not netlists or len(arguments) < 2:
         sys.exit(__doc__)
-    netlist, out_dir, liberty = sys.argv[1], Path(sys.argv[2]), sys.argv[3:]
-    types, gates = read_cell_types(netlist)
+    out_dir, liberty = Path(arguments[0]), arguments[1:]
+    modules = {}
+    for netlist in netlists:
+        read_modules(netlist, modules)
+    if not modules:
+        sys.exit(f"no module in {' '.join(netlists)}")
+    top = next(iter(modules))
+    types = {}
+    for module in modules.values():
+        for cell, connected in module["cells"].items():
+            if cell not in modules:
+                types[cell] = types.get(cell, False) or connected
     cells = read_liberty(liberty, set(types))
 
     models = []
@@ -171,9 +205,10 @@ def main():
         sys.exit("\n".join(problems))
 
     out_dir.mkdir(parents=True, exist_ok=True)
-    (out_dir / "cells.v").write_text("".join(models))
-    forces = [f"force dut.{instance} .enable = 1'b0;\n" if instance.startswith("\\")
-              else f"force dut.{instance}.enable = 1'b0;\n" for instance in gates]
+    # the cells have no delays, and the time unit only matches the benches'
+    (out_dir / "cells.v").write_text("`timescale 1ns/1ps\n" + "".join(models))
+    gates = gate_paths(modules, top, "dut")
+    forces = [f"force {path}.enable = 1'b0;\n" for path in gates]
     (out_dir / "clock_gates.svh").write_text("".join(forces))
     print(f"models: {counts['liberty']} from Liberty, {counts['hand']} by hand, {counts['physical']} without pins; "
           f"clock gates: {len(gates)}")
