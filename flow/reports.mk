@@ -80,9 +80,15 @@ SRAM_POWER   = each SRAM draws 3 mW (its Liberty gives 2.8 mW at 1 GHz)
 # nodes on these instances carry the SRAM power: the SRAM macros in a lane, and the lanes at the top
 ir_maps = $(PYTHON) scripts/ir_maps.py --level $(1) --sram-instances '$(2)' --assumption "$(SRAM_POWER)" $(3) $(4)
 
+# the maps and their summaries are copied to doc/images/ir, where they are committed
 ir-maps:
 	@$(call ir_maps,upl_lane,u_sram\.u_ram$$,$(IR_DIR_LANE),$(IR_BUILD)/upl_lane)
 	@$(call ir_maps,upl_top,u_lane$$,$(IR_DIR_TOP),$(IR_BUILD)/upl_top)
+	@mkdir -p doc/images/ir
+	@for level in upl_lane upl_top; do \
+	  for map in $(IR_BUILD)/$$level/*.png; do cp $$map doc/images/ir/$${level}_$$(basename $$map); done; \
+	  sed 's| map=.*||' $(IR_BUILD)/$$level/summary.txt > doc/images/ir/$${level}_summary.txt; \
+	done
 
 # three bad copies of the lane's VDDL results: an empty CSV, one cut inside a line, and one cut
 # after a whole line, which only the sign-off log's worst drop exposes

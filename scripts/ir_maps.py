@@ -317,6 +317,7 @@ def main():
 
     summary = os.path.join(arguments.out_dir, "summary.txt")
     with open(summary, "w") as file:
+        file.write(f"# written by scripts/ir_maps.py from {arguments.ir_dir}\n")
         file.write("\n".join(lines) + "\n")
     print("\n".join(lines))
 
