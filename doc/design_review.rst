@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, and F1 and F2 from checks on the finished layouts. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Registering ``scan_en`` at the partition pin lets chain data stop the shift clock at clock gates.
      - high
      - ``scan_en`` drives its own buffer tree to the clock gates' test enables.
-     - scan shift simulation through all eight chains of the placed lane with every functional clock-gate enable at 0 (``make scan-shift-sim``); the top's chains are not yet simulated
+     - scan shift simulation through the eight chains of the routed lane and the ten chains of the routed top, which cross all eight lanes, with every functional clock-gate enable at 0 (``make scan-shift-sim scan-shift-sim-top``)
    * - R7
      - THRESHOLD = 4 with one capture error at bit 100 of a P = 1,000 stream learns the wrong bit into the pattern.
      - medium
@@ -101,4 +101,9 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Found in the top's gate-level simulation: from a random start the lane's reset register can read released at the first clock edge, before the top's power control has put the lane into reset, so the lane's assertions (``bank_granted`` in the search first) judge a random state and stop the run.
      - medium
      - Fixed in both benches: every assertion is held off (``$assertoff``) until the resets have acted, 8 clock edges in the lane's bench and 16 in the top's. The design is unchanged, because no output is judged before reset.
-     - top gate-level simulation in the whole sign-off run (``runs/top_signoff_1.rst``)
+     - top gate-level simulation, 24 of 24 runs after the fix (``runs/lane_signoff_2.rst``), failing in ``runs/top_signoff_1.rst`` before it
+   * - F2
+     - Found by the clamp check on the final top: the repair at global route and the slew repair put VDD buffers between 115 of the 640 lane outputs and their clamps, so those buffers' inputs would float while the lanes are off.
+     - high
+     - The nets from the lanes' outputs to their clamps are kept free of repair at every layout stage, so repair buffers the clamps' outputs instead.
+     - clamp check on the final top (``make clamp-check``, ``runs/top_route_3.rst``)

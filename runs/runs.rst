@@ -145,3 +145,21 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0 router violations; DRC passed
      - 3,743 um2 of the top's cells
+   * - ``lane_signoff_2``
+     - as ``lane_route_2``, benches with assertions held off until reset
+     - whole sign-off, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +11.5
+     - 0
+     - 0 router violations; DRC passed
+     - 4,402 um2 of cells, 56.2%
+   * - ``top_route_3``
+     - as ``top_route_1``; repair kept off the lanes' outputs, unloaded clock chains removed
+     - final layout and GDS, clamp check and four sign-off groups passed
+     - +81.5 (sign-off, worst corner and mode)
+     - 0
+     - +10.1 (sign-off)
+     - 0
+     - 0
+     - 29,162 top cells, 3,883 um2
