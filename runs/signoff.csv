@@ -15,3 +15,20 @@ upl_lane,setup_slack_ns,0.039759
 upl_lane,synth_cells,24718
 upl_lane,timed_endpoints,24182
 upl_lane,wire_length_um,177630
+upl_top,bench_correlators,12
+upl_top,bench_error_latency_cycles,5
+upl_top,bench_search_pairs_per_cycle,762.8
+upl_top,cell_area_um2,3883.16
+upl_top,core_area_um2,133630
+upl_top,die_area_um2,136287
+upl_top,excepted_endpoints,7842
+upl_top,exceptions,15
+upl_top,hold_slack_ns,0.010057
+upl_top,max_delays_ns,29.6
+upl_top,period_ns,1
+upl_top,power_mw,197.293
+upl_top,search_pairs_per_correlator,63.5667
+upl_top,setup_slack_ns,0.081491
+upl_top,synth_cells,16670
+upl_top,timed_endpoints,30452
+upl_top,wire_length_um,362461
