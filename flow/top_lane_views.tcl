@@ -30,24 +30,7 @@ if {$source eq "route"} {
   error "LANE_VIEW_SOURCE is $source, not place or route"
 }
 
-# The lane's func SDC is copied without set_driving_cell, because the timing model would
-# otherwise count the driver of the clock port into every arc.
-proc copy_without_drivers {source target} {
-  set lines {}
-  foreach line [split [read [set in [open $source]]] \n] {
-    if {[regexp {^\s*set_driving_cell} $line]} continue
-    if {[regexp {^\s*source\s+(constraints/\S+)} $line -> inner]} {
-      set copy [file rootname $target]_[file tail $inner]
-      copy_without_drivers $inner $copy
-      set line "source $copy"
-    }
-    lappend lines $line
-  }
-  close $in
-  set out [open $target w]
-  puts $out [join $lines \n]
-  close $out
-}
+source flow/view_constraints.tcl
 
 file mkdir $views
 copy_without_drivers constraints/upl_lane_func.sdc $views/view_func.sdc

@@ -74,7 +74,7 @@ lane-views: $(TOP_LANE_VIEWS)
 $(TOP_BUILD)/lane/source.sig: FORCE
 	@$(PYTHON) flow/stamp.py $@ LANE_VIEW_SOURCE=$(LANE_VIEW_SOURCE)
 
-$(TOP_LANE_VIEWS) &: $(LANE_VIEW_DATABASE) $(TOP_BUILD)/lane/source.sig flow/top_lane_views.tcl \
+$(TOP_LANE_VIEWS) &: $(LANE_VIEW_DATABASE) $(TOP_BUILD)/lane/source.sig flow/top_lane_views.tcl flow/view_constraints.tcl \
   flow/lane_checks.tcl $(LANE_SDC)
 	@mkdir -p $(TOP_BUILD)/lane
 	for corner in SS FF TT; do \

@@ -1,5 +1,6 @@
 # hand-off views of both levels: abstract, timing views per corner, netlist, parasitics, layout,
-# constraints and power intent, each level in a folder of its own
+# constraints and power intent, each level in a folder of its own. Timing views are written one
+# corner a session from the func constraints without set_driving_cell.
 
 VIEWS_BUILD = $(BUILD)/views
 LANE_HANDOFF = $(VIEWS_BUILD)/upl_lane
@@ -35,6 +36,12 @@ views-top:
 	cp $(TOP_BUILD)/final.def $(TOP_HANDOFF)/upl_top.def
 	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/upl_top.gds
 	cp upf/upl_top.upf $(TOP_HANDOFF)/
+	for corner in SS FF TT; do \
+	  env TOP_BUILD=$(TOP_BUILD) VIEW_DIR=$(TOP_HANDOFF) VIEW_CORNER=$$corner $(PNR) flow/top_views.tcl \
+	    > $(TOP_HANDOFF)/view_$$corner.log 2>&1 || { tail -n 20 $(TOP_HANDOFF)/view_$$corner.log; exit 1; }; \
+	  grep "^top view" $(TOP_HANDOFF)/view_$$corner.log; \
+	done
+	rm -f $(TOP_HANDOFF)/view_*.sdc
 	for mode in func learner_off shift; do \
 	  env TOP_BUILD=$(TOP_BUILD) VIEW_LEVEL=upl_top VIEW_MODE=$$mode VIEW_OUT=$(TOP_HANDOFF)/upl_top_$$mode.sdc \
 	    $(PNR) flow/views_sdc.tcl > $(TOP_HANDOFF)/sdc_$$mode.log 2>&1 || { tail -n 20 $(TOP_HANDOFF)/sdc_$$mode.log; exit 1; }; \
