@@ -55,7 +55,7 @@ The tracker finds the phase of the live stream in the pattern, first when CHECK 
 2. It scans every candidate phase c from 0 to P - 1, 16 candidates per step, against word 0. Each step reads a window of two buffer words, which it may fetch in different cycles.
 3. For each candidate that matches word 0, it tests words 1 to 15 at their phases. A candidate that matches all 16 words fits the block.
 4. At the end of a round the tracker accepts the fitting candidate with the lowest total of differing bits over the block, if no other fitting candidate has the same total. With no fitting candidate, or a tie for the lowest total, it takes a new block and starts again. At TOLERANCE 0 this is the rule of exactly one fitting candidate.
-5. An accepted phase is confirmed on a second block of 16 live words taken after the round, at the phases predicted from the first. If all 16 match, the phase is handed to the checker, else the tracker starts again.
+5. An accepted phase is confirmed on a second block of 16 live words taken after the round, at the phases predicted from the first. If all 16 match, the phase is handed to the checker. Else the tracker starts again with a new block from the next valid live word.
 
 A block of 16 words covers 1,024 bits, so it spans the whole pattern for P up to 1,024, and a pattern that repeats a 64-bit stretch, or whose words all repeat (a slow square wave), has exactly one fitting phase. For longer patterns a block can fit more than one phase if a stretch of over 1,024 bits repeats. The next block is then taken 16 words later in the pattern than the previous one, counted modulo P / gcd(P, 64) words, so successive blocks step through every word position of the pattern.
 

@@ -227,7 +227,8 @@ class Tracker:
 
         if self.mode == "confirm":
             if not word_matches(self.buffer, word, self.predicted, self.tolerance):
-                self._new_block()
+                # a failed confirmation starts a new block at the next valid word
+                self.restart()
                 return None
             self.predicted = next_phase(self.predicted, self.period)
             self.confirmed += 1
