@@ -239,7 +239,7 @@ A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four
    * - die
      - 1,109.4 x 122.9 um, 9.0 to 1
 
-The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,672 cells (4,448 registers and 640 clamps, 3,264 um2), which fills 21% of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
+The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,670 cells against the routed lane's views (4,448 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
 
 ``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 480.8 um to the driver above each lane, so that the lanes' port registers see the same latency. The top's own registers hang on a short chain of delay buffers from the same branch points, sized from the lanes' timing views, so that they are balanced to the lanes' clock latency. Each register joins the chain beside the lane nearest to it, and lanes 0 and 7, which no register is nearest to, have no chain. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
 
@@ -271,4 +271,4 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dcc2393``, the last change to ``rtl/``. The layout runs, the whole sign-off runs of both levels and the review findings since then called for no RTL change: the one finding of the top's gate-level simulation (F1 in the review table) was fixed in the benches. The sign-off command's ``coverage`` check measured 98.4% of lines and 98.4% of branches in the lane and 99.6% and 99.3% at the top, against a bar of 90% at each level (``runs/lane_signoff_2.rst``, ``runs/top_signoff_2.rst``), and CI runs that check at every landing. A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.
+The RTL is frozen at commit ``dcc2393``, the last change to ``rtl/``. The layout runs, the whole sign-off runs of both levels and the review findings since then called for no RTL change: the one finding of the top's gate-level simulation (F1 in the review table) was fixed in the benches. The sign-off command's ``coverage`` check measured 100% of lines and branches in the lane, and 99.6% of lines and 99.3% of branches at the top, against a bar of 90% at each level (``runs/make_signoff_2.rst``), and CI runs that check at every landing. A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.

@@ -163,3 +163,21 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - 29,162 top cells, 3,883 um2
+   * - ``make_signoff_1``
+     - ``60379e6``, clean checkout
+     - both levels to GDS, whole sign-off at each level, own checks
+     - +39.8 lane, +81.5 top
+     - 0
+     - +11.5 lane, +10.1 top
+     - 0
+     - 0 router violations; DRC passed
+     - lane PASS, top OPEN (record); 2 of 29 steps failed
+   * - ``make_signoff_2``
+     - ``24a34ca``, clean checkout
+     - both levels to GDS, whole sign-off at each level, own checks
+     - +39.8 lane, +81.5 top
+     - 0
+     - +11.5 lane, +10.1 top
+     - 0
+     - 0 router violations; DRC passed
+     - SIGNOFF PASS at both levels; 0 of 29 steps failed
