@@ -90,8 +90,9 @@ The top's run, in modes ``func``, ``learner_off`` and ``shift``::
 
 The three survivors were the search's ``state == RUN`` stuck at 1 in the lane, and at the top the
 clock of one correlator's clock gate inverted and the tracker's ``last_step`` condition stuck at 0.
-Each acts only on registers that are loaded again before they are read, so by that reasoning no
-port can show it. No formal proof was run.
+The first and the last act only on registers that are loaded again before they are read, and the
+inverted clock moves only a count that is read while it holds still, so by that reasoning no port
+can show them. No formal proof was run.
 
 DRC ran on a sample of windows (36 of 143 in the lane, 289 of 1,443 at the top), as the command does
 by default, so the rest of each die was not checked by the deck. The SRAMs are black boxes in both
