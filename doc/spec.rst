@@ -241,6 +241,8 @@ A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four
 
 The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,670 cells against the routed lane's views (4,448 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
 
+The outline is bounded by two goals on ``die_area_um2``, set at the RTL freeze. The frozen lane holds 6,865 um2 of cells and SRAMs after the scan swap, which at 53% utilization and 1.2:1 with the 1.08 um core margin is 127.1 x 105.8 um. With 2% more for row and track rounding a lane may take at most 13,720 um2 (128.3 x 106.9 um at 1.2:1). Eight such lanes in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 148,500 um2. The floorplan check still holds the lane to 53% +- 2 utilization, so the lane's outline follows its cell area and the goal catches a lane that grows by more than the rounding allowance.
+
 ``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 480.8 um to the driver above each lane, so that the lanes' port registers see the same latency. The top's own registers hang on a short chain of delay buffers from the same branch points, sized from the lanes' timing views, so that they are balanced to the lanes' clock latency. Each register joins the chain beside the lane nearest to it, and lanes 0 and 7, which no register is nearest to, have no chain. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
 
 Budgets
