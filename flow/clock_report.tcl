@@ -205,6 +205,64 @@ foreach name $clock_names {
   }
 }
 
+# registers behind a clock gate: each register's clock is traced back through buffers and inverters
+# to an ICG, or to anything else (a port, a tree root), which counts as free running
+proc behind_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      return 0
+    }
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+        break
+      }
+    }
+  }
+  return 0
+}
+
+set seen {}
+set register_total 0
+set register_gated 0
+set macro_total 0
+set macro_gated 0
+foreach pin [get_pins -of_objects [get_cells *]] {
+  if {![get_property $pin is_register_clock]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[dict exists $seen [$inst getName]]} continue
+  dict set seen [$inst getName] 1
+  set gated [behind_gate $iterm]
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_total
+    incr macro_gated $gated
+  } else {
+    incr register_total
+    incr register_gated $gated
+  }
+}
+puts [format "gating %s registers=%d gated=%d gated_pct=%.1f macros=%d macros_gated=%d" $session \
+  $register_total $register_gated [expr {$register_total ? 100.0 * $register_gated / $register_total : 0.0}] \
+  $macro_total $macro_gated]
+
 # share of SLVT among standard cells, by count and by area; the specification's limit is on the count
 set slvt_limit 28.0
 set cells 0

@@ -26,7 +26,7 @@ report_libs_upl_top  = $(call report_cell_libs,$(1),LVT SLVT) $(TOP_BUILD)/lane/
 clock_report = env REPORT_LEVEL=$(1) REPORT_DB=$(2)/final.odb REPORT_SPEF=$(2)/final.spef REPORT_MODE=$(3) \
   REPORT_CORNER=$(4) REPORT_SDC=$(5) REPORT_LIBS="$(6)" REPORT_DIR=$(CLOCK_BUILD) \
   $(PNR) flow/clock_report.tcl > $(7) 2>&1
-CLOCK_LINES = grep -E '^(sinks|insertion|skew|slew|slvt|verdict|FAIL) '
+CLOCK_LINES = grep -E '^(sinks|insertion|skew|slew|gating|slvt|verdict|FAIL) '
 
 .PHONY: clock-report clock-report-bad ir-maps ir-maps-bad
 
