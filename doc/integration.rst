@@ -72,11 +72,34 @@ supply pins are its M9 straps. The static IR drop in the block was 1.11% on VDDL
 the workload's power (``runs/make_signoff_1.rst``). Both figures are estimates, because the SRAMs'
 power is assumed, and the chip's own drop comes on top.
 
-VDDL may be switched off only after the clamps are active. Software writes CLAMP_EN = 1 and
-LANE_RST = 1, reads STATUS until CLAMP_ACTIVE = 1, and then has VDDL turned off. After VDDL is back it
-writes POWER = 0 and waits for READY (Interface, Power control). While the clamps are active every
-lane output is held at 0, and no top output or counter depends on VDDL. Every lane output passes its
-clamp directly, and every clamp stands in a VDD row (``make clamp-check``).
+VDDL may be switched off only after the clamps are active and the lane clocks have stopped. The
+power-down and power-up sequences are as follows, with cycles counted in ``clk_core`` from the cycle
+in which the top first sees the POWER write through its two-flop synchronizers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - step
+     - software
+     - top
+   * - 1
+     - writes POWER with CLAMP_EN = 1 and LANE_RST = 1
+     - stops every lane clock after one more edge, and holds the clamps active from the second cycle
+   * - 2
+     - reads STATUS until CLAMP_ACTIVE = 1, then has VDDL turned off
+     - keeps the lane clocks stopped and the clamps active, and the counters keep their values
+   * - 3
+     - has VDDL turned on, then writes POWER = 0
+     - starts the lane clocks on the second edge, with the lanes in reset
+   * - 4
+     - waits for READY
+     - releases the lane reset after 64 lane clock edges, then, 4 cycles later, the clamps, and sets READY when the settings are loaded
+
+A lane whose supply is off never gets a clock edge, and the lanes come out of power-up through a
+synchronous reset of 64 clock edges. While the clamps are active every lane output is held at 0, and
+no top output or counter depends on VDDL. Every lane output passes its clamp directly, and every
+clamp stands in a VDD row (``make clamp-check``).
 
 Clocks and modes
 ----------------

@@ -89,7 +89,7 @@ Every port of ``upl_lane`` except ``clk_core`` and the scan ports is registered 
      - function
    * - ``clk_core``
      - in
-     - the partition's only clock
+     - the partition's only clock, gated in the top by the power control
    * - ``rst_n``
      - in
      - synchronous reset, active low, driven by the top's power control
@@ -102,6 +102,9 @@ Every port of ``upl_lane`` except ``clk_core`` and the scan ports is registered 
    * - ``cfg_tolerance[6:0]``, ``cfg_lock_words[7:0]``, ``cfg_slip_words[7:0]``, ``cfg_slip_bits[6:0]``
      - in
      - tracker and lock settings
+   * - ``cfg_load``
+     - in
+     - high for one cycle when the ``cfg_*`` settings have changed; the lane takes them one cycle later, and in every cycle of its reset
    * - ``cmd_learn``, ``cmd_check``, ``cmd_stop``
      - in
      - one-cycle commands
@@ -426,7 +429,7 @@ STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports
 Settings
 --------
 
-Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The lane samples its shadow settings in every cycle. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search. TOLERANCE takes effect with the tracker's next block, and LOCK_WORDS, SLIP_WORDS and SLIP_BITS when the lock and slip counters next restart (after an error word, or a word with at most SLIP_BITS errors).
+Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The top raises the lane's ``cfg_load`` in the first cycle in which the shadow holds a new value, and the lane's settings follow two cycles after the shadow. A setting write and a later command write are at least one ``hclk`` cycle (4 cycles at the nominal clocks) apart, and both cross through two-flop synchronizers with one more register stage, so the command reaches the lane's pin at least 3 cycles after the shadow and 1 cycle after the lane has taken the setting. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search. TOLERANCE takes effect with the tracker's next block, and LOCK_WORDS, SLIP_WORDS and SLIP_BITS when the lock and slip counters next restart (after an error word, or a word with at most SLIP_BITS errors).
 
 After a reset of either clock domain, every group is loaded again from its ``hclk`` registers before READY rises, so the settings in use always equal the registers that software reads.
 
@@ -447,7 +450,26 @@ Counters and snapshots are reset by ``rst_core_n`` and keep their values while t
 Power control
 -------------
 
-CLAMP_EN and LANE_RST are set at reset. Both reach ``clk_core`` through synchronizers. While LANE_RST is 1, and for 64 more cycles after it has been seen as 0, every lane is held in reset. The clamps are active while CLAMP_EN is 1 or a lane is held in reset, and never in test mode. READY falls while a lane is held in reset.
+CLAMP_EN and LANE_RST are set at reset. Both reach ``clk_core`` through synchronizers. Each lane's clock runs while LANE_RST is seen as 0 and is stopped while it is seen as 1, and it runs in test mode. While LANE_RST is 1, and for 64 more cycles of the lane clock after it has been seen as 0, every lane is held in reset. The clamps are active while CLAMP_EN is 1 or a lane is held in reset, and never in test mode. READY falls while a lane is held in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - event, with LANE_RST first seen as 1 or 0 in cycle t
+     - cycle
+   * - last lane clock edge after LANE_RST is set
+     - t + 1
+   * - clamps active (with CLAMP_EN = 0 as well)
+     - from t + 2
+   * - first lane clock edge after LANE_RST is cleared, the lane reset asserted
+     - t + 2
+   * - lane reset released (``rst_n`` rises)
+     - t + 66
+   * - clamps released and READY set in ``clk_core``, if CLAMP_EN = 0 and the settings are loaded
+     - t + 70
+
+A ``clk_core`` reset stops the lane clocks in its first cycle and, because the synchronized LANE_RST reads as 1 during it, keeps them stopped until LANE_RST is seen as 0 after the reset. The lanes then pass the sequence above. An ``hresetn`` sets CLAMP_EN and LANE_RST, so the lanes stop and are reset again when LANE_RST is cleared.
 
 Software powers the lanes down by writing CLAMP_EN = 1 and LANE_RST = 1, reading STATUS until CLAMP_ACTIVE = 1, and then having VDDL turned off. After VDDL is back, it writes POWER = 0 and waits for READY. The top's outputs and counters never depend on VDDL while CLAMP_ACTIVE = 1.
 

@@ -180,13 +180,13 @@ Every register is reset synchronously, because the kit's scan flip-flops have no
      - 4 ``hclk`` cycles
      - its synchronized copy clears the ``clk_core`` ends of every handshake. LANE_RST = 1 then holds the lanes in reset. Every settings group is loaded again after it.
    * - ``rst_core_n``
-     - all ``clk_core`` registers of the top: counters, snapshots, shadows, power control; and the lanes, through their reset
+     - all ``clk_core`` registers of the top: counters, snapshots, shadows, power control; the lane clocks stop, and the lanes are reset once their clocks run again
      - 16 ``clk_core`` cycles and 4 ``hclk`` cycles, whichever is longer
      - its synchronized copy clears the ``hclk`` ends of every handshake, sets CORE_RESET, and makes setting, PRELOAD, SNAPSHOT and command writes end in ERROR. Every settings group is loaded again after it.
    * - lane reset (``rst_n``)
      - the whole lane
-     - 64 ``clk_core`` cycles after LANE_RST is seen as 0
-     - READY[k] is 0 and the clamps are active while it lasts
+     - 64 lane clock cycles after LANE_RST is seen as 0
+     - READY[k] is 0 and the clamps are active while it lasts. The lane clock is stopped while LANE_RST is seen as 1
 
 The minimum lengths cover the two-flop synchronizers into the other domain and the release of every handshake, with one cycle of margin in each. A reset shorter than its minimum length is not supported. No port accepts a transfer while the logic behind it is in reset: AHB-Lite transfers are served from the first ``hclk`` edge after ``hresetn`` rises, lane commands need READY, and the partition ignores its inputs during ``rst_n``.
 
@@ -214,7 +214,93 @@ Clocks and modes
      - ``clk_core`` and ``hclk`` at 10 ns on their ports
      - ``scan_en`` = 1, ``test_mode`` = 1
 
-Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. Timing is signed off at SS (0.63 V, 100 C) and FF, with 5% on-chip variation on cells and nets and 10% on the SRAMs, which have a typical view only. Full scan uses mux-D scan flip-flops in chains of one clock. The lane has eight chains. At the top, each ``clk_core`` chain runs through the same chain of all eight lanes in turn and through the clamps, and the ``hclk`` registers have chains of their own. Clock gates are the kit's ICG behind the wrapper ``upl_clock_gate``, with their test enable on ``scan_en``.
+Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock. Timing is signed off at SS (0.63 V, 100 C) and FF, with 5% on-chip variation on cells and nets and 10% on the SRAMs, which have a typical view only. Full scan uses mux-D scan flip-flops in chains of one clock. The lane has eight chains. At the top, each ``clk_core`` chain runs through the same chain of all eight lanes in turn and through the clamps, and the ``hclk`` registers have chains of their own. Clock gates are the kit's ICG behind the wrapper ``upl_clock_gate``.
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers that hold their value in most cycles are clocked through a clock gate, one gate for each group of registers that share a load condition. The gate's enable is that load condition, including the group's synchronous reset, so every register takes the same values as it would behind an enable multiplexer. The test enable is ``scan_en``. Pipelines, one-cycle pulses, synchronizers and groups of fewer than 4 bits are clocked directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - module
+     - registers (gates)
+     - enable
+   * - ``upl_lane``
+     - settings registers at the pins, 78 bits
+     - ``cfg_load`` as registered at its pin, or the lane reset
+   * - ``upl_lane``
+     - ``sts_state`` and ``sts_code``; ``sts_period`` and ``sts_min_count``; ``sts_search_cycles`` (3)
+     - a registered copy of the load condition of the source registers in ``upl_lane_ctrl``, so each copy loads one cycle after its source
+   * - ``upl_lane_ctrl``
+     - state and code
+     - reset, a LEARN, CHECK or STOP command, the end of the capture, or the end of the search
+   * - ``upl_lane_ctrl``
+     - period and minimum count
+     - reset, LEARN, or a search that found its period
+   * - ``upl_lane_ctrl``
+     - search length, 24 bits
+     - reset, search start, or a search cycle below saturation
+   * - ``upl_capture``
+     - word count, 10 bits
+     - reset, start, abort, or capture running
+   * - ``upl_checker``
+     - pattern words 0 to 2 (3)
+     - the read of that word returns
+   * - ``upl_checker``
+     - expected word store, one gate per slot (8)
+     - a prefetched word is written to that slot
+   * - ``upl_tracker``
+     - returned word and its tag
+     - a tracker read returns
+   * - ``upl_tracker``
+     - word queue, one gate per entry (4)
+     - a word enters or moves up into that entry
+   * - ``upl_tracker``
+     - block of live words
+     - a live word is taken into the block
+   * - ``upl_search``, ``upl_correlator``
+     - reference and lagged streams, and each correlator's compare, count and accumulator (1 and 12)
+     - a search is running
+   * - ``upl_lane_regs``
+     - LAG_MIN, LAG_MAX, THRESHOLD, TRACK, one gate each (4 per lane)
+     - ``hresetn``, or an accepted write to that register
+   * - ``upl_global_regs``
+     - PRELOAD_LO, PRELOAD_HI (2)
+     - ``hresetn``, or an accepted write to that register
+   * - ``upl_settings_cdc``
+     - settings shadow, 78 bits per lane and 48 for PRELOAD
+     - the ``clk_core`` reset, or a load of the update
+   * - ``upl_top``
+     - PRELOAD copies for the middle and upper counter segments (2)
+     - the PRELOAD shadow's new-value flag, and that flag one cycle later
+   * - ``upl_command_cdc``
+     - command code, 4 bits per lane
+     - the ``hclk`` end's reset, or a command write
+   * - ``upl_status_cdc``
+     - held status group in ``clk_core``, 62 bits per lane
+     - reset, or a change being sent
+   * - ``upl_status_cdc``
+     - status group in ``hclk``, 62 bits per lane
+     - reset, or a copy being taken
+   * - ``upl_counter``
+     - count segments, one gate each, the upper one with WRAP (3 per counter)
+     - reset, CLEAR for that segment, or a word (lowest segment) or a carry into the segment
+   * - ``upl_counter``
+     - snapshot segments, one gate each (3 per counter)
+     - reset, or SNAPSHOT for that segment
+   * - ``upl_power``
+     - release counter, 7 bits
+     - reset, a lane reset request while the count is not 0, or a lane clock cycle before the count ends
+
+Each lane's settings shadow has a new-value flag beside it, set in the first cycle in which the shadow holds a newly loaded value (its reset value included). The flag drives the lane's ``cfg_load`` pin, and the lane loads its settings registers in the second cycle after the shadow. The lane also loads them in every cycle of its reset, which is how it takes them after power-up.
+
+Lane clocks
+~~~~~~~~~~~
+
+Each lane's ``clk_core`` pin is driven by a clock gate of its own in the top (``g_lane[k].u_lane_clock_gate``). Its enable is one register per lane in the power control, and its test enable is ``test_mode``, so every lane clock runs during scan shift and capture. The enable register is cleared by the ``clk_core`` reset and follows the synchronized LANE_RST request inverted. The synchronizer of that request resets to "request asserted", so a ``clk_core`` reset alone never lets a lane clock pulse while LANE_RST is 1. The release counter of the power control counts only cycles in which the lane clocks run, so the 64 cycles of lane reset are 64 edges at the lane. The timing seen at the registers is given in the interface document (Interface, Power control).
 
 Floorplan
 ---------
@@ -273,4 +359,4 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dcc2393``, the last change to ``rtl/``. The layout runs, the whole sign-off runs of both levels and the review findings since then called for no RTL change: the one finding of the top's gate-level simulation (F1 in the review table) was fixed in the benches. The sign-off command's ``coverage`` check measured 100% of lines and branches in the lane, and 99.6% of lines and 99.3% of branches at the top, against a bar of 90% at each level (``runs/make_signoff_2.rst``), and CI runs that check at every landing. A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.
+The RTL was frozen at commit ``dcc2393``. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. Before that change the layout runs, the whole sign-off runs of both levels and the review findings called for no RTL change: the one finding of the top's gate-level simulation (F1 in the review table) was fixed in the benches. The sign-off command's ``coverage`` check measured 100% of lines and branches in the lane, and 99.6% of lines and 99.3% of branches at the top, against a bar of 90% at each level (``runs/make_signoff_2.rst``), on the RTL before clock gating, and CI runs that check at every landing. A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.

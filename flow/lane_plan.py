@@ -109,7 +109,7 @@ def main():
 
     # pins: gearbox on the south edge in bit order, all else north
     south = bus("gb_data", 32) + ["gb_valid"] + [f"gb_data[{bit}]" for bit in range(32, 64)]
-    inputs = (["rst_n", "cmd_learn", "cmd_check", "cmd_stop", "scan_en"]
+    inputs = (["rst_n", "cmd_learn", "cmd_check", "cmd_stop", "cfg_load", "scan_en"]
               + bus("cfg_lag_min", 16) + bus("cfg_lag_max", 16) + bus("cfg_threshold", 16)
               + bus("cfg_tolerance", 7) + bus("cfg_lock_words", 8) + bus("cfg_slip_words", 8)
               + bus("cfg_slip_bits", 7))

@@ -3,6 +3,7 @@ module upl_capture (
   input  logic             rst,
   input  logic             start,
   input  logic             abort,
+  input  logic             test_en,
 
   input  logic             in_valid,
   input  logic [63:0]      in_data,
@@ -20,6 +21,8 @@ module upl_capture (
   logic [9:0] word;
   logic       write;
   logic       last;
+  logic       count_enable;
+  logic       count_clk;
 
   // a start restarts at word 0 and already takes the word in its own cycle
   assign word  = start ? 10'd0 : count;
@@ -37,7 +40,6 @@ module upl_capture (
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
-      count  <= 10'd0;
       done   <= 1'b0;
     end else begin
       done <= last;
@@ -47,13 +49,25 @@ module upl_capture (
       end else if (abort | last) begin
         active <= 1'b0;
       end
+    end
+  end
 
-      // the count wraps to 0 after word 1023
-      if (abort & ~start) begin
-        count <= 10'd0;
-      end else if (start | active) begin
-        count <= word + {9'd0, in_valid};
-      end
+  // word count
+  assign count_enable = rst | abort | start | active;
+
+  upl_clock_gate u_count_clock_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (test_en),
+    .gated_clk   (count_clk)
+  );
+
+  // the count wraps to 0 after word 1023
+  always_ff @(posedge count_clk) begin
+    if (rst | (abort & ~start)) begin
+      count <= 10'd0;
+    end else begin
+      count <= word + {9'd0, in_valid};
     end
   end
 

@@ -4,6 +4,7 @@ module upl_checker (
   input  logic             start,
   input  logic             abort,
   input  logic [15:0]      period,
+  input  logic             test_en,
   input  logic [6:0]       phase_step,
   input  logic             in_valid,
   input  logic [63:0]      in_data,
@@ -93,6 +94,10 @@ module upl_checker (
   logic [7:0][63:0] expected;
   logic [7:0]       expected_valid;
   logic [7:0]       expected_fresh;
+  logic [2:0]       head_enable;
+  logic [2:0]       head_clk;
+  logic [7:0]       expected_enable;
+  logic [7:0]       expected_clk;
 
   // compare pipeline
   logic             diff_valid;
@@ -137,11 +142,18 @@ module upl_checker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 3; b++) begin
-      if (rd_valid[b] && rd_owner[b] == OWNER && rd_tag[b][3]) begin
-        head_word[b] <= rd_data[b];
-      end
+  for (genvar b = 0; b < 3; b++) begin : g_head
+    assign head_enable[b] = rd_valid[b] && rd_owner[b] == OWNER && rd_tag[b][3];
+
+    upl_clock_gate u_head_clock_gate (
+      .clk         (clk),
+      .enable      (head_enable[b]),
+      .test_enable (test_en),
+      .gated_clk   (head_clk[b])
+    );
+
+    always_ff @(posedge head_clk[b]) begin
+      head_word[b] <= rd_data[b];
     end
   end
 
@@ -287,10 +299,23 @@ module upl_checker (
   // expected word store, one slot per live word
   assign shift_result = 64'(shift_pair >> shift_offset);
 
-  always_ff @(posedge clk) begin
-    if (shift_valid) begin
-      expected[shift_slot] <= shift_result;
+  for (genvar e = 0; e < 8; e++) begin : g_expected
+    assign expected_enable[e] = shift_valid && shift_slot == 3'(e);
+
+    upl_clock_gate u_expected_clock_gate (
+      .clk         (clk),
+      .enable      (expected_enable[e]),
+      .test_enable (test_en),
+      .gated_clk   (expected_clk[e])
+    );
+
+    logic [63:0] slot_word;
+
+    always_ff @(posedge expected_clk[e]) begin
+      slot_word <= shift_result;
     end
+
+    assign expected[e] = slot_word;
   end
 
   always_ff @(posedge clk) begin

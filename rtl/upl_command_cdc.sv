@@ -3,6 +3,7 @@ module upl_command_cdc (
   input  logic       host_rst,
   input  logic       start,
   input  logic [3:0] command_in,
+  input  logic       scan_en,
   output logic       busy,
   input  logic       clk_core,
   input  logic       handshake_rst,
@@ -17,14 +18,31 @@ module upl_command_cdc (
   logic       acknowledge;
   logic       acknowledge_seen;
   logic       request_seen;
+  logic       command_enable;
+  logic       command_clk;
 
   // hclk end
   always_ff @(posedge hclk) begin
     if (host_rst) begin
       request <= 1'b0;
-      command <= 4'd0;
     end else if (start) begin
       request <= ~request;
+    end
+  end
+
+  assign command_enable = host_rst | start;
+
+  upl_clock_gate u_command_clock_gate (
+    .clk         (hclk),
+    .enable      (command_enable),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (host_rst) begin
+      command <= 4'd0;
+    end else begin
       command <= command_in;
     end
   end

@@ -1,6 +1,7 @@
 module upl_counters (
   input  logic        clk_core,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        res_valid,
   input  logic [6:0]  res_err_bits,
   input  logic        clear,
@@ -35,6 +36,7 @@ module upl_counters (
   upl_counter u_bits (
     .clk           (clk_core),
     .rst           (rst),
+    .scan_en       (scan_en),
     .count         (valid),
     .increment     (7'd64),
     .clear         (clear_stage),
@@ -47,6 +49,7 @@ module upl_counters (
   upl_counter u_errors (
     .clk           (clk_core),
     .rst           (rst),
+    .scan_en       (scan_en),
     .count         (valid),
     .increment     (err_bits),
     .clear         (clear_stage),

@@ -9,6 +9,7 @@ module upl_global_regs #(
   input  logic        bus_accept,
   input  logic [31:0] hwdata,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        core_reset,
   input  logic        clamp_active_core,
   input  logic [7:0]  ready,
@@ -35,6 +36,10 @@ module upl_global_regs #(
   logic       write_enable;
   logic       clamp_active_seen;
   logic       clamp_active;
+  logic [1:0] preload_enable;
+  logic [1:0] preload_clk;
+  logic [31:0] preload_low;
+  logic [15:0] preload_high;
 
   // decode
   assign hit          = bus_valid & (bus_addr[11:8] == 4'd0);
@@ -53,20 +58,40 @@ module upl_global_regs #(
     if (rst) begin
       clamp_en <= 1'b1;
       lane_rst <= 1'b1;
-      preload  <= '0;
-    end else if (write_enable) begin
-      if (is_power) begin
-        clamp_en <= hwdata[0];
-        lane_rst <= hwdata[1];
-      end
-      if (word == 6'h05) begin
-        preload[31:0] <= hwdata;
-      end
-      if (word == 6'h06) begin
-        preload[47:32] <= hwdata[15:0];
-      end
+    end else if (write_enable & is_power) begin
+      clamp_en <= hwdata[0];
+      lane_rst <= hwdata[1];
     end
   end
+
+  assign preload_enable = {rst | (write_enable & (word == 6'h06)), rst | (write_enable & (word == 6'h05))};
+
+  for (genvar h = 0; h < 2; h++) begin : g_preload_gate
+    upl_clock_gate u_preload_clock_gate (
+      .clk         (hclk),
+      .enable      (preload_enable[h]),
+      .test_enable (scan_en),
+      .gated_clk   (preload_clk[h])
+    );
+  end
+
+  always_ff @(posedge preload_clk[0]) begin
+    if (rst) begin
+      preload_low <= '0;
+    end else begin
+      preload_low <= hwdata;
+    end
+  end
+
+  always_ff @(posedge preload_clk[1]) begin
+    if (rst) begin
+      preload_high <= '0;
+    end else begin
+      preload_high <= hwdata[15:0];
+    end
+  end
+
+  assign preload = {preload_high, preload_low};
 
   assign preload_start  = write_enable & is_preload;
   assign snapshot_start = write_enable & is_snapshot & hwdata[0];

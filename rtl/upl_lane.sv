@@ -14,6 +14,7 @@ module upl_lane #(
   input  logic [7:0]  cfg_lock_words,
   input  logic [7:0]  cfg_slip_words,
   input  logic [6:0]  cfg_slip_bits,
+  input  logic        cfg_load,
 
   input  logic        cmd_learn,
   input  logic        cmd_check,
@@ -51,6 +52,9 @@ module upl_lane #(
   logic             learn;
   logic             check;
   logic             stop;
+  logic             settings_load;
+  logic             settings_enable;
+  logic             settings_clk;
 
   logic             cap_start;
   logic             srch_start;
@@ -66,6 +70,15 @@ module upl_lane #(
   logic [15:0]      period;
   logic [15:0]      min_count;
   logic [23:0]      search_cycles;
+  logic             state_load;
+  logic             result_load;
+  logic             cycles_load;
+  logic             state_copy;
+  logic             result_copy;
+  logic             cycles_copy;
+  logic             state_clk;
+  logic             result_clk;
+  logic             cycles_clk;
 
   logic             chk_valid;
   logic             chk_err;
@@ -126,7 +139,21 @@ module upl_lane #(
   end
 
   always_ff @(posedge clk) begin
-    in_data    <= gb_data;
+    in_data       <= gb_data;
+    settings_load <= cfg_load;
+  end
+
+  // settings, taken when the top's shadow has changed and in every reset cycle
+  assign settings_enable = settings_load | rst;
+
+  upl_clock_gate u_settings_clock_gate (
+    .clk         (clk),
+    .enable      (settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     lag_min    <= cfg_lag_min;
     lag_max    <= cfg_lag_max;
     threshold  <= cfg_threshold;
@@ -143,6 +170,7 @@ module upl_lane #(
     .cmd_learn      (learn),
     .cmd_check      (check),
     .cmd_stop       (stop),
+    .test_en        (scan_en),
     .cap_done       (cap_done),
     .srch_done      (srch_done),
     .srch_found     (srch_found),
@@ -156,13 +184,17 @@ module upl_lane #(
     .code           (code),
     .period         (period),
     .min_count      (min_count),
-    .search_cycles  (search_cycles)
+    .search_cycles  (search_cycles),
+    .state_load     (state_load),
+    .result_load    (result_load),
+    .cycles_load    (cycles_load)
   );
 
   // capture
   upl_capture u_capture (
     .clk       (clk),
     .rst       (rst),
+    .test_en   (scan_en),
     .start     (cap_start),
     .abort     (unit_abort),
     .in_valid  (in_valid),
@@ -207,6 +239,7 @@ module upl_lane #(
     .start          (chk_start),
     .abort          (unit_abort),
     .period         (period),
+    .test_en        (scan_en),
     .phase_step     (phase_step),
     .in_valid       (in_valid),
     .in_data        (in_data),
@@ -322,12 +355,46 @@ module upl_lane #(
     end
   end
 
-  // status copies registers that are reset already
+  // status copies registers that are reset already, and each group is
+  // clocked in the cycle after its source was written
   always_ff @(posedge clk) begin
-    sts_state         <= state;
-    sts_code          <= code;
-    sts_period        <= period;
-    sts_min_count     <= min_count;
+    state_copy  <= state_load;
+    result_copy <= result_load;
+    cycles_copy <= cycles_load;
+  end
+
+  upl_clock_gate u_state_clock_gate (
+    .clk         (clk),
+    .enable      (state_copy),
+    .test_enable (scan_en),
+    .gated_clk   (state_clk)
+  );
+
+  upl_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (result_copy),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  upl_clock_gate u_cycles_clock_gate (
+    .clk         (clk),
+    .enable      (cycles_copy),
+    .test_enable (scan_en),
+    .gated_clk   (cycles_clk)
+  );
+
+  always_ff @(posedge state_clk) begin
+    sts_state <= state;
+    sts_code  <= code;
+  end
+
+  always_ff @(posedge result_clk) begin
+    sts_period    <= period;
+    sts_min_count <= min_count;
+  end
+
+  always_ff @(posedge cycles_clk) begin
     sts_search_cycles <= search_cycles;
   end
 

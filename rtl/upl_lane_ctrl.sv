@@ -5,6 +5,7 @@ module upl_lane_ctrl (
   input  logic        cmd_learn,
   input  logic        cmd_check,
   input  logic        cmd_stop,
+  input  logic        test_en,
 
   input  logic        cap_done,
   input  logic        srch_done,
@@ -21,7 +22,10 @@ module upl_lane_ctrl (
   output logic [2:0]  code,
   output logic [15:0] period,
   output logic [15:0] min_count,
-  output logic [23:0] search_cycles
+  output logic [23:0] search_cycles,
+  output logic        state_load,
+  output logic        result_load,
+  output logic        cycles_load
 );
 
   localparam logic [2:0] IDLE    = 3'd0;
@@ -46,6 +50,9 @@ module upl_lane_ctrl (
   logic        cap_start_next;
   logic        srch_start_next;
   logic        chk_start_next;
+  logic        state_clk;
+  logic        result_clk;
+  logic        cycles_clk;
 
   // only the first of LEARN, CHECK, STOP is taken
   assign stop = cmd_stop & ~cmd_check;
@@ -135,33 +142,70 @@ module upl_lane_ctrl (
     end
   end
 
+  // every change of state and code comes with a command or a unit's done,
+  // and the period and minimum count change only on LEARN or a found period
+  assign state_load  = rst | cmd_learn | cmd_check | cmd_stop | capture_done | srch_done;
+  assign result_load = rst | cmd_learn | ((state == SEARCH) & srch_done & srch_found);
+  assign cycles_load = rst | srch_start_next | ((state == SEARCH) & ~&search_cycles);
+
+  upl_clock_gate u_state_clock_gate (
+    .clk         (clk),
+    .enable      (state_load),
+    .test_enable (test_en),
+    .gated_clk   (state_clk)
+  );
+
+  upl_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (test_en),
+    .gated_clk   (result_clk)
+  );
+
+  upl_clock_gate u_cycles_clock_gate (
+    .clk         (clk),
+    .enable      (cycles_load),
+    .test_enable (test_en),
+    .gated_clk   (cycles_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      state      <= IDLE;
-      code       <= NONE;
-      period     <= 16'd0;
-      min_count  <= 16'd0;
       cap_start  <= 1'b0;
       srch_start <= 1'b0;
       chk_start  <= 1'b0;
     end else begin
-      state      <= state_next;
-      code       <= code_next;
-      period     <= period_next;
-      min_count  <= min_count_next;
       cap_start  <= cap_start_next;
       srch_start <= srch_start_next;
       chk_start  <= chk_start_next;
     end
   end
 
-  // search length, saturating
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (rst) begin
+      state <= IDLE;
+      code  <= NONE;
+    end else begin
+      state <= state_next;
+      code  <= code_next;
+    end
+  end
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
+      period    <= 16'd0;
+      min_count <= 16'd0;
+    end else begin
+      period    <= period_next;
+      min_count <= min_count_next;
+    end
+  end
+
+  // search length, saturating
+  always_ff @(posedge cycles_clk) begin
+    if (rst | srch_start_next) begin
       search_cycles <= 24'd0;
-    end else if (srch_start_next) begin
-      search_cycles <= 24'd0;
-    end else if ((state == SEARCH) & ~&search_cycles) begin
+    end else begin
       search_cycles <= search_cycles + 24'd1;
     end
   end

@@ -8,6 +8,7 @@ module upl_lane_regs #(
   input  logic [11:2] bus_addr,
   input  logic        bus_accept,
   input  logic [30:0] hwdata,
+  input  logic        scan_en,
   input  logic        core_reset,
   input  logic        lane_rst,
   input  logic        snap_busy,
@@ -56,6 +57,8 @@ module upl_lane_regs #(
   logic        write_enable;
   logic        armed;
   logic [31:0] local_data;
+  logic [3:0]  setting_enable;
+  logic [3:0]  setting_clk;
 
   // decode
   assign hit          = bus_valid & (bus_addr[11:6] == BLOCK);
@@ -65,29 +68,53 @@ module upl_lane_regs #(
   assign is_snapshot  = (word >= 4'd9) & (word <= 4'd12);
   assign write_enable = bus_accept & bus_write & hit;
 
-  // settings
-  always_ff @(posedge hclk) begin
+  // settings, one gate per register
+  for (genvar r = 0; r < 4; r++) begin : g_setting_gate
+    assign setting_enable[r] = rst | (write_enable & (word == 4'(r)));
+
+    upl_clock_gate u_setting_clock_gate (
+      .clk         (hclk),
+      .enable      (setting_enable[r]),
+      .test_enable (scan_en),
+      .gated_clk   (setting_clk[r])
+    );
+  end
+
+  always_ff @(posedge setting_clk[0]) begin
     if (rst) begin
-      lag_min    <= 16'd1;
-      lag_max    <= 16'd32768;
-      threshold  <= 16'd0;
+      lag_min <= 16'd1;
+    end else begin
+      lag_min <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[1]) begin
+    if (rst) begin
+      lag_max <= 16'd32768;
+    end else begin
+      lag_max <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[2]) begin
+    if (rst) begin
+      threshold <= 16'd0;
+    end else begin
+      threshold <= hwdata[15:0];
+    end
+  end
+
+  always_ff @(posedge setting_clk[3]) begin
+    if (rst) begin
       tolerance  <= 7'd2;
       lock_words <= 8'd16;
       slip_words <= 8'd4;
       slip_bits  <= 7'd8;
-    end else if (write_enable) begin
-      case (word)
-        4'd0: lag_min <= hwdata[15:0];
-        4'd1: lag_max <= hwdata[15:0];
-        4'd2: threshold <= hwdata[15:0];
-        4'd3: begin
-          tolerance  <= hwdata[6:0];
-          lock_words <= hwdata[15:8];
-          slip_words <= hwdata[23:16];
-          slip_bits  <= hwdata[30:24];
-        end
-        default: ;
-      endcase
+    end else begin
+      tolerance  <= hwdata[6:0];
+      lock_words <= hwdata[15:8];
+      slip_words <= hwdata[23:16];
+      slip_bits  <= hwdata[30:24];
     end
   end
 

@@ -2,6 +2,7 @@ module upl_power (
   input  logic       clk_core,
   input  logic       rst,
   input  logic       test_mode,
+  input  logic       scan_en,
   input  logic       clamp_en,
   input  logic       lane_rst,
   input  logic [7:0] settings_loaded,
@@ -9,11 +10,15 @@ module upl_power (
   output logic       lane_rst_n,
   output logic       clamp_active,
   output logic [7:0] clamp_n,
+  output logic [7:0] lane_clock_on,
   output logic [7:0] ready
 );
 
   logic       clamp_request;
   logic       reset_request;
+  logic       clock_running;
+  logic       count_enable;
+  logic       count_clk;
   logic [6:0] release_count;
   logic       settled;
   logic [7:0] lane_clamp;
@@ -26,23 +31,48 @@ module upl_power (
     .q   (clamp_request)
   );
 
-  upl_sync u_reset_sync (
+  // a core reset reads as a lane reset request, so the lane clocks stay off
+  // through it and do not pulse while LANE_RST is set
+  upl_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_reset_sync (
     .clk (clk_core),
     .rst (rst),
     .d   (lane_rst),
     .q   (reset_request)
   );
 
-  // lane reset, held 64 cycles past the request
+  // lane clocks
+  // one enable register per lane, placed above its lane like the clamp enables
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      lane_clock_on <= '0;
+    end else begin
+      lane_clock_on <= {8{~reset_request}};
+    end
+  end
+
+  // a lane clock edge follows every cycle in which its enable register is set
+  assign clock_running = &lane_clock_on;
+
+  // lane reset, held for 64 lane clock edges past the request
   // the clamps and READY wait four cycles more, for the lane's pin register
   // and reset stage, so the lane outputs are at their reset values before
   // the clamps open
-  assign settled = release_count == 7'd68;
+  assign settled      = release_count == 7'd68;
+  assign count_enable = rst | (reset_request & (release_count != 7'd0)) | (clock_running & ~settled);
 
-  always_ff @(posedge clk_core) begin
+  upl_clock_gate u_count_clock_gate (
+    .clk         (clk_core),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (rst | reset_request) begin
       release_count <= '0;
-    end else if (!settled) begin
+    end else if (clock_running & ~settled) begin
       release_count <= release_count + 7'd1;
     end
   end
@@ -67,6 +97,26 @@ module upl_power (
       assert (lane_rst_n | clamp_active);
     end
   end
+
+`ifndef SYNTHESIS
+  // lane clock edges with the lane reset asserted, counted apart from release_count
+  logic [6:0] hold_cycles;
+
+  always_ff @(posedge clk_core) begin
+    if (rst !== 1'b0 || lane_rst_n) begin
+      hold_cycles <= '0;
+    end else if (clock_running && hold_cycles != 7'h7f) begin
+      hold_cycles <= hold_cycles + 7'd1;
+    end
+  end
+
+  // the lane reset is released only after 64 lane clock edges of reset hold
+  always_ff @(posedge clk_core) begin
+    if (rst === 1'b0 && !lane_rst_n) begin
+      assert (release_count < 7'd64 || hold_cycles >= 7'd64);
+    end
+  end
+`endif
 
   // one clamp enable register per lane, placed above its lane, so that no
   // single register drives all 640 clamps across the strip.

@@ -10,7 +10,9 @@ module upl_settings_cdc #(
   input  logic             clk_core,
   input  logic             core_rst,
   input  logic             handshake_rst,
+  input  logic             scan_en,
   output logic [WIDTH-1:0] shadow,
+  output logic             shadow_new,
   output logic             loaded
 );
 
@@ -21,6 +23,8 @@ module upl_settings_cdc #(
   logic in_flight;
   logic update_seen;
   logic load;
+  logic shadow_enable;
+  logic shadow_clk;
 
   // hclk end
   // a reset of either domain leaves the group pending, so it is loaded again
@@ -65,12 +69,27 @@ module upl_settings_cdc #(
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  // shadow
+  assign shadow_enable = core_rst | (load & ~handshake_rst);
+
+  upl_clock_gate u_shadow_clock_gate (
+    .clk         (clk_core),
+    .enable      (shadow_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
     if (core_rst) begin
       shadow <= RESET_VALUE;
-    end else if (load & ~handshake_rst) begin
+    end else begin
       shadow <= data;
     end
+  end
+
+  // set in the first cycle with a new shadow value, including the reset value
+  always_ff @(posedge clk_core) begin
+    shadow_new <= shadow_enable;
   end
 
 endmodule

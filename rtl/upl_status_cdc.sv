@@ -9,6 +9,7 @@ module upl_status_cdc #(
   input  logic             ready_in,
   input  logic             hclk,
   input  logic             host_rst,
+  input  logic             scan_en,
   output logic [WIDTH-1:0] status,
   output logic             lock,
   output logic             ready
@@ -21,21 +22,44 @@ module upl_status_cdc #(
   logic             acknowledge_seen;
   logic             request_seen;
   logic             lock_core;
+  logic             send;
+  logic             held_enable;
+  logic             held_clk;
+  logic             take;
+  logic             status_enable;
+  logic             status_clk;
 
   // clk_core end
   // the compare is registered to keep it off the clamp path, and a change
   // made while a copy is in flight is sent after the acknowledge returns
+  assign send = changed & ~(request ^ acknowledge_seen);
+
   always_ff @(posedge clk_core) begin
     if (handshake_rst) begin
-      held    <= '0;
       changed <= 1'b0;
       request <= 1'b0;
     end else begin
       changed <= status_in != held;
-      if (changed & ~(request ^ acknowledge_seen)) begin
-        held    <= status_in;
+      if (send) begin
         request <= ~request;
       end
+    end
+  end
+
+  assign held_enable = handshake_rst | send;
+
+  upl_clock_gate u_held_clock_gate (
+    .clk         (clk_core),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (handshake_rst) begin
+      held <= '0;
+    end else begin
+      held <= status_in;
     end
   end
 
@@ -54,13 +78,30 @@ module upl_status_cdc #(
     .q   (request_seen)
   );
 
+  assign take = request_seen ^ acknowledge;
+
   always_ff @(posedge hclk) begin
     if (host_rst) begin
-      status      <= '0;
       acknowledge <= 1'b0;
-    end else if (request_seen ^ acknowledge) begin
-      status      <= held;
+    end else if (take) begin
       acknowledge <= request_seen;
+    end
+  end
+
+  assign status_enable = host_rst | take;
+
+  upl_clock_gate u_status_clock_gate (
+    .clk         (hclk),
+    .enable      (status_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
+    if (host_rst) begin
+      status <= '0;
+    end else begin
+      status <= held;
     end
   end
 

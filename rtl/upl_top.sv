@@ -55,6 +55,10 @@ module upl_top #(
   logic        preload_busy;
   logic [47:0] preload;
   logic        preload_loaded;
+  logic        preload_new;
+  logic        preload_new_late;
+  logic        preload_late_clk;
+  logic        preload_later_clk;
   logic [31:16] preload_middle_late;
   logic [47:32] preload_high_late;
   logic [47:32] preload_high_later;
@@ -66,6 +70,7 @@ module upl_top #(
   logic        lane_rst_n;
   logic        clamp_active;
   logic [7:0]  clamp_n;
+  logic [7:0]  lane_clock_on;
   logic [7:0]  ready_core;
   logic [7:0]  ready;
   logic [7:0]  settings_loaded;
@@ -150,6 +155,7 @@ module upl_top #(
     .bus_accept        (bus_accept),
     .hwdata            (hwdata),
     .test_mode         (test_mode),
+    .scan_en           (scan_en),
     .core_reset        (core_reset_hclk),
     .clamp_active_core (clamp_active),
     .ready             (ready),
@@ -177,16 +183,39 @@ module upl_top #(
     .clk_core      (clk_core),
     .core_rst      (core_rst),
     .handshake_rst (handshake_rst_core),
+    .scan_en       (scan_en),
     .shadow        (preload),
+    .shadow_new    (preload_new),
     .loaded        (preload_loaded)
   );
 
   // CLEAR loads one counter segment per cycle, so the upper segments take
   // PRELOAD as it was in the cycle of the CLEAR
   always_ff @(posedge clk_core) begin
+    preload_new_late <= preload_new;
+  end
+
+  upl_clock_gate u_preload_late_clock_gate (
+    .clk         (clk_core),
+    .enable      (preload_new),
+    .test_enable (scan_en),
+    .gated_clk   (preload_late_clk)
+  );
+
+  upl_clock_gate u_preload_later_clock_gate (
+    .clk         (clk_core),
+    .enable      (preload_new_late),
+    .test_enable (scan_en),
+    .gated_clk   (preload_later_clk)
+  );
+
+  always_ff @(posedge preload_late_clk) begin
     preload_middle_late <= preload[31:16];
     preload_high_late   <= preload[47:32];
-    preload_high_later  <= preload_high_late;
+  end
+
+  always_ff @(posedge preload_later_clk) begin
+    preload_high_later <= preload_high_late;
   end
 
   assign preload_staged = {preload_high_later, preload_middle_late, preload[15:0]};
@@ -206,6 +235,7 @@ module upl_top #(
     .clk_core        (clk_core),
     .rst             (core_rst),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .clamp_en        (clamp_en),
     .lane_rst        (lane_rst),
     .settings_loaded (settings_loaded),
@@ -213,6 +243,7 @@ module upl_top #(
     .lane_rst_n      (lane_rst_n),
     .clamp_active    (clamp_active),
     .clamp_n         (clamp_n),
+    .lane_clock_on   (lane_clock_on),
     .ready           (ready_core)
   );
 
@@ -233,6 +264,7 @@ module upl_top #(
     logic [15:0] sts_min_count;
     logic [23:0] sts_search_cycles;
     logic [7:0]  lane_scan_out;
+    logic        lane_clk;
 
     logic        valid;
     logic        err;
@@ -251,6 +283,7 @@ module upl_top #(
     logic        settings_start;
     logic        settings_busy;
     logic [77:0] shadow;
+    logic        shadow_new;
 
     logic        command_start;
     logic        command_busy;
@@ -268,10 +301,18 @@ module upl_top #(
     logic [47:0] errors_count;
     logic        errors_wrap;
 
+    // lane clock, stopped while LANE_RST is set, and running in test mode for scan
+    upl_clock_gate u_lane_clock_gate (
+      .clk         (clk_core),
+      .enable      (lane_clock_on[k]),
+      .test_enable (test_mode),
+      .gated_clk   (lane_clk)
+    );
+
     upl_lane #(
       .N_CORR (N_CORR)
     ) u_lane (
-      .clk_core          (clk_core),
+      .clk_core          (lane_clk),
       .rst_n             (lane_rst_n),
       .gb_valid          (gb_valid[k]),
       .gb_data           (gb_data[64*k +: 64]),
@@ -282,6 +323,7 @@ module upl_top #(
       .cfg_lock_words    (shadow[62:55]),
       .cfg_slip_words    (shadow[70:63]),
       .cfg_slip_bits     (shadow[77:71]),
+      .cfg_load          (shadow_new),
       .cmd_learn         (cmd_learn),
       .cmd_check         (cmd_check),
       .cmd_stop          (cmd_stop),
@@ -344,6 +386,7 @@ module upl_top #(
       .bus_addr           (bus_addr),
       .bus_accept         (bus_accept),
       .hwdata             (hwdata[30:0]),
+      .scan_en            (scan_en),
       .core_reset         (core_reset_hclk),
       .lane_rst           (lane_rst),
       .snap_busy          (snap_busy),
@@ -397,7 +440,9 @@ module upl_top #(
       .clk_core      (clk_core),
       .core_rst      (core_rst),
       .handshake_rst (handshake_rst_core),
+      .scan_en       (scan_en),
       .shadow        (shadow),
+      .shadow_new    (shadow_new),
       .loaded        (settings_loaded[k])
     );
 
@@ -406,6 +451,7 @@ module upl_top #(
       .host_rst      (handshake_rst_hclk),
       .start         (command_start),
       .command_in    (hwdata[3:0]),
+      .scan_en       (scan_en),
       .busy          (command_busy),
       .clk_core      (clk_core),
       .handshake_rst (handshake_rst_core),
@@ -426,6 +472,7 @@ module upl_top #(
       .ready_in      (ready_core[k]),
       .hclk          (hclk),
       .host_rst      (handshake_rst_hclk),
+      .scan_en       (scan_en),
       .status        (status_hclk),
       .lock          (lock_hclk),
       .ready         (ready_seen)
@@ -435,6 +482,7 @@ module upl_top #(
     upl_counters u_counters (
       .clk_core     (clk_core),
       .rst          (core_rst),
+      .scan_en      (scan_en),
       .res_valid    (valid),
       .res_err_bits (err_bits),
       .clear        (clear),

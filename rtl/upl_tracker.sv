@@ -128,6 +128,9 @@ module upl_tracker (
   logic             return_valid;
   logic [63:0]      return_data;
   logic [3:0]       return_generation;
+  logic             return_clk;
+  logic [3:0]       queue_enable;
+  logic [3:0]       queue_clk;
   logic             accept_word;
 
   // compare
@@ -254,6 +257,16 @@ module upl_tracker (
     end else begin
       return_valid <= return_bank != 4'd0;
     end
+  end
+
+  upl_clock_gate u_return_clock_gate (
+    .clk         (clk),
+    .enable      (return_bank != 4'd0),
+    .test_enable (test_en),
+    .gated_clk   (return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     for (int b = 0; b < 4; b++) begin
       if (return_bank[b]) begin
         return_data       <= rd_data[b];
@@ -265,14 +278,27 @@ module upl_tracker (
   assign accept_word     = return_valid && return_generation == generation;
   assign queue_after_pop = queue_count - {2'b0, hit_next};
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 4; e++) begin
+  for (genvar e = 0; e < 4; e++) begin : g_queue
+    logic [63:0] entry;
+
+    assign queue_enable[e] = (accept_word && queue_after_pop == 3'(e)) || (hit_next && e < 3);
+
+    upl_clock_gate u_queue_clock_gate (
+      .clk         (clk),
+      .enable      (queue_enable[e]),
+      .test_enable (test_en),
+      .gated_clk   (queue_clk[e])
+    );
+
+    always_ff @(posedge queue_clk[e]) begin
       if (accept_word && queue_after_pop == 3'(e)) begin
-        queue[e] <= return_data;
-      end else if (hit_next && e < 3) begin
-        queue[e] <= queue[e+1];
+        entry <= return_data;
+      end else if (e < 3) begin
+        entry <= queue[(e+1) % 4];
       end
     end
+
+    assign queue[e] = entry;
   end
 
   // the buffer may have been captured again since the last check, so start empties the queue
