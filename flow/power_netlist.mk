@@ -1,0 +1,38 @@
+# power-down and power-up of the lanes on the routed top's netlist, the lanes as their RTL behind a
+# model that drives every lane output unknown and loses the lane's state while VDDL is off
+
+POWER_NET_BUILD   = $(BUILD)/power_down_netlist
+POWER_NET_NETLIST = $(TOP_BUILD)/final.v
+POWER_NET_LANE    = rtl/upl_lane.sv
+POWER_NET_RTL     = $(filter-out $(POWER_NET_LANE),$(LANE_FILES))
+POWER_NET_LIBS    = $(SCAN_SHIFT_LIBS)
+POWER_NET_BAD_PIN = g_lane[2].u_lane/res_valid
+
+.PHONY: power-down-netlist-sim power-down-netlist-sim-bad power-down-netlist-build
+
+# the netlist is read as it stands, so that the check never starts a layout run
+power-down-netlist-build:
+	@$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command line, is not set in tools/tools.mk))
+	@test -f $(POWER_NET_NETLIST) || { echo "$(POWER_NET_NETLIST) is missing: run final-top first"; exit 1; }
+	@mkdir -p $(POWER_NET_BUILD)
+	$(PYTHON) tests/power_down/netlist_models.py --netlist $(POWER_NET_NETLIST) --lane $(POWER_NET_LANE) \
+	  --rtl $(POWER_NET_RTL) --out $(POWER_NET_BUILD) --liberty $(POWER_NET_LIBS)
+	@printf "%s\n" tests/power_down/upl_vddl.sv $(POWER_NET_BUILD)/cells.v tb/models/fakeram_256x64.sv \
+	  $(POWER_NET_RTL) $(POWER_NET_BUILD)/upl_lane_model.sv tests/power_down/upl_power_down_netlist_tb.sv \
+	  > $(POWER_NET_BUILD)/common.f
+	@printf "%s\n" -f $(POWER_NET_BUILD)/common.f $(POWER_NET_NETLIST) > $(POWER_NET_BUILD)/top.f
+
+power-down-netlist-sim: power-down-netlist-build
+	$(SIM_RUN) -f $(POWER_NET_BUILD)/top.f --top upl_power_down_netlist_tb > $(POWER_NET_BUILD)/run.log 2>&1; \
+	  rc=$$?; grep -E "traffic|VDDL|checked|POWER-DOWN|^(ERROR|FATAL|Error)" $(POWER_NET_BUILD)/run.log | head -n 20; \
+	  test $$rc -eq 0 && tail -n 3 $(POWER_NET_BUILD)/run.log | grep -q "^POWER-DOWN PASS" \
+	    && ! grep -qE "^(ERROR|FATAL|Error)|POWER-DOWN FAIL" $(POWER_NET_BUILD)/run.log
+
+# a copy of the netlist with the clamp of one lane output bypassed, so the unknown output of the
+# unpowered lane must reach the pattern-block ports
+power-down-netlist-sim-bad: power-down-netlist-build
+	$(PYTHON) tests/power_down/bypass_clamp.py $(POWER_NET_NETLIST) $(POWER_NET_BUILD)/bypassed.v '$(POWER_NET_BAD_PIN)'
+	@printf "%s\n" -f $(POWER_NET_BUILD)/common.f $(POWER_NET_BUILD)/bypassed.v > $(POWER_NET_BUILD)/bypassed.f
+	! $(SIM_RUN) -f $(POWER_NET_BUILD)/bypassed.f --top upl_power_down_netlist_tb > $(POWER_NET_BUILD)/run_bad.log 2>&1
+	@grep -E "VDDL|POWER-DOWN" $(POWER_NET_BUILD)/run_bad.log | head -n 6
+	@grep -q "POWER-DOWN FAIL .*unknown pattern-block" $(POWER_NET_BUILD)/run_bad.log
