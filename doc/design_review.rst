@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, and F1 and F2 from checks on the finished layouts. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, and F1 and F2 from checks on the finished layouts. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed against the requirements before design work began. Each fi
      - high
      - The nets from the lanes' outputs to their clamps are kept free of repair at every layout stage, so repair buffers the clamps' outputs instead.
      - clamp check on the final top (``make clamp-check``, ``runs/top_route_3.rst``)
+   * - G1
+     - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes (Supplies and power-down) say that a lane whose supply is off never gets a clock edge.
+     - low
+     - No RTL change, because such an edge only drives the clock input of an unpowered lane, as ``clk_core`` did at every lane before the lane clocks were gated, and the lane is reset before use. The integration notes now state the rule from the first ``clk_core`` reset on, and the bound of three edges at power-on.
+     - test needed: a run of the top from a random start with both resets low from time 0 that counts the edges at every lane's ``clk_core`` pin

@@ -96,8 +96,12 @@ in which the top first sees the POWER write through its two-flop synchronizers.
      - waits for READY
      - releases the lane reset after 64 lane clock edges, then, 4 cycles later, the clamps, and sets READY when the settings are loaded
 
-A lane whose supply is off never gets a clock edge, and the lanes come out of power-up through a
-synchronous reset of 64 clock edges. While the clamps are active every lane output is held at 0, and
+Once the first ``clk_core`` reset has acted, a lane whose supply is off gets no clock edge, and the
+lanes come out of power-up through a synchronous reset of 64 clock edges. At chip power-on the lane
+clock enables start in an unknown state, so each lane can get up to three ``clk_core`` edges before the
+synchronized ``rst_core_n`` clears them. The chip must therefore hold ``rst_core_n`` low from power-on
+while ``clk_core`` runs. Such an edge reaches only the clock input of an unpowered lane, and the lane is
+reset before it is used. While the clamps are active every lane output is held at 0, and
 no top output or counter depends on VDDL. Every lane output passes its clamp directly, and every
 clamp stands in a VDD row (``make clamp-check``).
 
