@@ -5,6 +5,8 @@ PNR_TOOL     ?= laypnr
 EQUIV_TOOL   ?= eqcheck
 SIM_TOOL     ?= poppy
 SIM_RUN      ?= $(SIM_TOOL) sim --threads 4
+# a run from a random register state of one module, with the seed given
+SIM_RANDOM_START = --two-state=random:$(2) --two-state-module $(1)
 
 PNR_THREADS  ?= 8
 
