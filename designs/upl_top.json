@@ -76,7 +76,7 @@
       "+test=resets +seed=2",
       "+test=power",
       "+test=counters",
-      "+test=errors +seed=2",
+      "+test=power_sequence +seed=2",
       "+test=resets +seed=3"
     ]
   },

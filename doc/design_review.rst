@@ -111,4 +111,4 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes (Supplies and power-down) say that a lane whose supply is off never gets a clock edge.
      - low
      - No RTL change, because such an edge only drives the clock input of an unpowered lane, as ``clk_core`` did at every lane before the lane clocks were gated, and the lane is reset before use. The integration notes now state the rule from the first ``clk_core`` reset on, and the bound of three edges at power-on.
-     - test needed: a run of the top from a random start with both resets low from time 0 that counts the edges at every lane's ``clk_core`` pin
+     - ``make lane-probes-sim``: the top bench with checks at the lanes' ports, from a four-state start and three random starts, counts the edges at every lane's ``clk_core`` pin at power-on (at most three) and after LANE_RST is set (none)

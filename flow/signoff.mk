@@ -8,9 +8,10 @@ SIGNOFF_BUILD   = $(BUILD)/make_signoff
 
 # the top's layout and every check on it take the routed lane's views
 SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top views picture-lane-routed picture-top-routed \
-  floorplan-check floorplan-check-top upf-check power-down-sim power-down-netlist-sim reset-x-sim scan-shift-sim \
+  floorplan-check floorplan-check-top upf-check power-down-sim power-down-netlist-sim lane-probes-sim reset-x-sim \
+  scan-shift-sim \
   scan-shift-sim-top flat-timing clamp-check clock-report ir-maps \
-  floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad \
+  floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad lane-probes-sim-bad \
   reset-x-sim-bad scan-shift-sim-bad scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad \
   ir-maps-bad
 

@@ -221,6 +221,59 @@ module upl_power_down_tb;
     end
   end
 
+  // lane clocks at the lanes' pins: no edge while a lane is off, and a reset hold of at least
+  // 64 lane clock edges, counted again whenever the clock starts, before its clamps open
+  localparam int HOLD_EDGES = 64;
+
+  int  off_edges [LANES];
+  int  hold_edges [LANES];
+  real last_edge [LANES];
+  bit  last_reset_n [LANES];
+  int  openings;
+  int  shortest_hold;
+
+  for (genvar k = 0; k < LANES; k++) begin : g_clock
+    always @(posedge dut.g_lane[k].u_lane.clk_core) begin
+      if (lanes_off) begin
+        off_edges[k]++;
+        if (off_edges[k] == 1) begin
+          fail($sformatf("lane %0d: clock edge while the lane is off", k));
+        end
+      end
+      if ($realtime - last_edge[k] > 1.5 * CORE_PERIOD) begin
+        hold_edges[k] = 0;
+      end
+      if (dut.g_lane[k].u_lane.rst_n !== 1'b1) begin
+        if (last_reset_n[k]) begin
+          hold_edges[k] = 0;
+        end
+        hold_edges[k]++;
+      end
+      last_edge[k]    = $realtime;
+      last_reset_n[k] = dut.g_lane[k].u_lane.rst_n === 1'b1;
+    end
+
+    always @(posedge dut.g_lane[k].u_clamp.clamp_n) begin
+      if (watch && rst_core_n === 1'b1) begin
+        openings++;
+        if (hold_edges[k] < shortest_hold) begin
+          shortest_hold = hold_edges[k];
+        end
+        if (dut.g_lane[k].u_lane.rst_n !== 1'b1 || hold_edges[k] < HOLD_EDGES) begin
+          fail($sformatf("lane %0d: clamps opened after a reset hold of %0d lane clock edges, at least %0d needed",
+                         k, hold_edges[k], HOLD_EDGES));
+        end
+      end
+    end
+
+    initial begin
+      off_edges[k]    = 0;
+      hold_edges[k]   = 0;
+      last_edge[k]    = 0.0;
+      last_reset_n[k] = 1'b0;
+    end
+  end
+
   // AHB-Lite master, one transfer at a time, driven and sampled on the falling edge
   task automatic ahb(input logic [11:0] address, input bit write, input logic [31:0] data,
                      output logic [31:0] read_data, output logic resp);
@@ -368,6 +421,8 @@ module upl_power_down_tb;
     logic [31:0] value;
     $timeformat(-9, 1, " ns", 12);
     failures       = 0;
+    openings       = 0;
+    shortest_hold  = 1 << 30;
     skip_isolation = $test$plusargs("skip_isolation");
     if (!$value$plusargs("seed=%d", random_state)) begin
       random_state = 32'h1F2E_3D4C;
@@ -456,6 +511,12 @@ module upl_power_down_tb;
     wait_lanes(IDLE, 1'b0, 1, "after power-up");
     check_held("after power-up");
     run_traffic("traffic after power-up");
+
+    $display("lane clocks: %0d edges at lane 0 while off, %0d clamp openings, the shortest reset hold %0d lane clock edges",
+             off_edges[0], openings, shortest_hold);
+    if (openings < 2 * LANES) begin
+      fail($sformatf("only %0d clamp openings seen", openings));
+    end
 
     if (failures == 0) begin
       $display("POWER-DOWN PASS");

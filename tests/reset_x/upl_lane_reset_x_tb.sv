@@ -17,6 +17,7 @@ module upl_lane_reset_x_tb;
   logic [7:0]  cfg_lock_words;
   logic [7:0]  cfg_slip_words;
   logic [6:0]  cfg_slip_bits;
+  logic        cfg_load;
   logic        cmd_learn;
   logic        cmd_check;
   logic        cmd_stop;
@@ -45,6 +46,7 @@ module upl_lane_reset_x_tb;
     .cfg_lock_words    (cfg_lock_words),
     .cfg_slip_words    (cfg_slip_words),
     .cfg_slip_bits     (cfg_slip_bits),
+    .cfg_load          (cfg_load),
     .cmd_learn         (cmd_learn),
     .cmd_check         (cmd_check),
     .cmd_stop          (cmd_stop),
@@ -141,6 +143,7 @@ module upl_lane_reset_x_tb;
     cfg_lock_words = 8'd16;
     cfg_slip_words = 8'd4;
     cfg_slip_bits  = 7'd8;
+    cfg_load       = 1'b0;
     cmd_learn      = 1'b0;
     cmd_check      = 1'b0;
     cmd_stop       = 1'b0;

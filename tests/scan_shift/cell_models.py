@@ -13,6 +13,9 @@ FUNCTION_TEXT = re.compile(r"^[A-Za-z0-9_ ()!*+&|^]+$")
 
 MACROS = {"fakeram_256x64"}
 
+# the clock pin of a hardened block, whose gate at the level above the top scan shift simulation checks
+BLOCK_CLOCK_PIN = "clk_core"
+
 SEQUENTIAL = [
     (re.compile(r"^SDFHx\d+_ASAP7_75t_(L|SL|R)$"), ["CLK", "D", "SE", "SI", "QN"], """\
 module {name} (CLK, D, SE, SI, QN);
@@ -60,11 +63,12 @@ def read_modules(netlist, modules):
     with open(netlist) as text:
         for line in text:
             if line.startswith("module "):
-                module = {"cells": {}, "gates": [], "children": []}
+                module = {"cells": {}, "gates": [], "children": [], "header": line}
                 modules[line.split()[1].split("(")[0]] = module
                 in_module_header = not line.rstrip().endswith(";")
                 continue
             if in_module_header:
+                module["header"] += line
                 in_module_header = not line.rstrip().endswith(";")
                 continue
             match = INSTANCE.match(line)
@@ -92,6 +96,17 @@ def gate_paths(modules, name, path):
         if cell in modules:
             paths += gate_paths(modules, cell, hierarchical(path, instance))
     return paths
+
+
+def block_clocks(modules, name, path):
+    clocks = []
+    for cell, instance in modules[name]["children"]:
+        if cell in modules:
+            if not re.search(rf"\b{BLOCK_CLOCK_PIN}\b", modules[cell]["header"]):
+                raise ValueError(f"hardened block {cell} has no port {BLOCK_CLOCK_PIN}")
+            clocks.append(f"{hierarchical(path, instance)}.{BLOCK_CLOCK_PIN}")
+            clocks += block_clocks(modules, cell, hierarchical(path, instance))
+    return clocks
 
 
 def read_liberty(paths, wanted):
@@ -208,10 +223,24 @@ def main():
     # the cells have no delays, and the time unit only matches the benches'
     (out_dir / "cells.v").write_text("`timescale 1ns/1ps\n" + "".join(models))
     gates = gate_paths(modules, top, "dut")
+    if not gates:
+        sys.exit(f"no clock gate found in {' '.join(netlists)}")
     forces = [f"force {path}.enable = 1'b0;\n" for path in gates]
     (out_dir / "clock_gates.svh").write_text("".join(forces))
+
+    # clock pins of the hardened blocks, which must stop with every functional enable at 0
+    try:
+        clocks = block_clocks(modules, top, "dut")
+    except ValueError as error:
+        sys.exit(str(error))
+    lines = [f"localparam int BLOCK_CLOCKS = {len(clocks)};\n", f"wire [{max(len(clocks), 1) - 1}:0] block_clock;\n"]
+    lines += [f"assign block_clock[{index}] = {path};\n" for index, path in enumerate(clocks)]
+    (out_dir / "block_clocks.svh").write_text("".join(lines))
+
+    own = {name: len(module["gates"]) for name, module in modules.items() if module["gates"]}
     print(f"models: {counts['liberty']} from Liberty, {counts['hand']} by hand, {counts['physical']} without pins; "
-          f"clock gates: {len(gates)}")
+          f"clock gates: {len(gates)} forced ({', '.join(f'{count} in module {name}' for name, count in own.items())}); "
+          f"hardened block clock pins: {len(clocks)}")
 
 
 if __name__ == "__main__":

@@ -75,6 +75,18 @@ module upl_top_scan_shift_tb;
     `include "clock_gates.svh"
   end
 
+  // the lanes' clock pins, from the netlist. With scan_en and test_mode at 0 and every functional
+  // enable held at 0, a lane whose clock still toggles has a gate that the forces above miss.
+  `include "block_clocks.svh"
+
+  int block_edges [LANES];
+
+  for (genvar b = 0; b < LANES; b++) begin : g_block
+    always @(posedge block_clock[b]) begin
+      block_edges[b]++;
+    end
+  end
+
   int          lane_length [CORE_CHAINS];
   int          top_length [CHAINS];
   int          length [CHAINS];
@@ -210,9 +222,28 @@ module upl_top_scan_shift_tb;
     hsize      = '0;
     hwdata     = '0;
     hready     = 1'b1;
+    test_mode  = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+
+    // lane clocks stopped by their gates
+    if (BLOCK_CLOCKS != LANES) begin
+      fail($sformatf("the netlist has %0d lane clock pins, expected %0d", BLOCK_CLOCKS, LANES));
+    end
+    repeat (2) @(negedge clk_core);
+    for (int b = 0; b < LANES; b++) begin
+      block_edges[b] = 0;
+    end
+    repeat (8) @(negedge clk_core);
+    for (int b = 0; b < LANES; b++) begin
+      if (block_edges[b] != 0) begin
+        fail($sformatf("lane %0d: %0d clock edges at its pin with scan_en and test_mode at 0 and every clock-gate enable at 0",
+                       b, block_edges[b]));
+      end
+    end
+
     test_mode  = 1'b1;
     scan_en    = !$test$plusargs("scan_en_low");
-    scan_in    = '0;
 
     // drive and sample on the falling edge: the bit sent before rising edge n leaves
     // the chain's last stage at edge n + length - 1, once inverted per stage
