@@ -82,13 +82,14 @@ export CTS_TOOL_ARGS ?=
 export ROUTED_REPAIR ?=
 LANE_LATE = flow/lane_corners.tcl flow/lane_checks.tcl $(LANE_SDC)
 CTS_SETTINGS = CTS_BUFFER=$(CTS_BUFFER) CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
-  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+  HOLD_SLACK_MARGIN=$(HOLD_SLACK_MARGIN) SRAM_CLOCK_ADVANCE=$(SRAM_CLOCK_ADVANCE) \
+  CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 ROUTE_SETTINGS = MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
   ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)
 FINAL_SETTINGS = FILL_CELLS="$(FILL_CELLS)"
 LANE_GDS = $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
            $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
-STAGE_FIGURES = grep -E "^(sram clock|cts|repaired|route|final|drc|antenna|Total +[0-9])|[0-9] (latency|skew|setup skew)$$"
+STAGE_FIGURES = grep -E "^(sram clock|scan order|cts|repaired|route|final|drc|antenna|Total +[0-9])|[0-9] (latency|skew|setup skew)$$"
 
 .PHONY: cts-lane route-lane final-lane
 
@@ -97,7 +98,7 @@ route-lane: $(LANE_BUILD)/route.odb
 final-lane: $(LANE_BUILD)/final.gds
 
 $(LANE_BUILD)/cts.sig: $(LANE_BUILD)/place.sig FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(LANE_LATE) flow/lane_cts.tcl $(CTS_SETTINGS)
+	@$(PYTHON) flow/stamp.py $@ $< $(LANE_LATE) flow/lane_cts.tcl flow/scan_order.tcl $(CTS_SETTINGS)
 
 $(LANE_BUILD)/cts.odb: $(LANE_BUILD)/cts.sig $(LANE_BUILD)/place.odb
 	$(PNR) flow/lane_cts.tcl > $(LANE_BUILD)/cts.log 2>&1 || { tail -n 30 $(LANE_BUILD)/cts.log; exit 1; }

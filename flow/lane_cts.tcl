@@ -30,8 +30,9 @@ foreach inst [$block getInsts] {
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) {*}$::env(CTS_TOOL_ARGS)
 
-# each SRAM gets a buffer of its own, fed like the nearest leaf buffer of the register tree, so that
-# it is clocked with the registers without loading one of their leaves
+# Each SRAM gets a buffer of its own at its clock pin, fed like the nearest leaf buffer of the register
+# tree, or SRAM_CLOCK_ADVANCE levels above it. A level ahead spares most hold buffers of the SRAM
+# inputs, which need 50 ps, but the feed drawn from an upper net of the tree adds skew at the registers.
 proc ungated {net} {
   while {[$net getName] ne "clk_core"} {
     set driver [$net getFirstOutput]
@@ -73,6 +74,11 @@ foreach iterm $sram_clock_pins {
     }
   }
   set feed [[$nearest findITerm A] getNet]
+  for {set level 0} {$level < $::env(SRAM_CLOCK_ADVANCE)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$bank]
   set net [odb::dbNet_create $block clknet_sram_$bank]
   $net setSigType CLOCK
@@ -85,6 +91,9 @@ foreach iterm $sram_clock_pins {
   incr bank
 }
 detailed_placement
+
+# scan chains in the order of the tree's leaves
+source flow/scan_order.tcl
 
 # port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1

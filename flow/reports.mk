@@ -109,3 +109,19 @@ ir-maps-bad:
 	@grep -q "^FAIL .*VDDL.voltage.csv is cut: its last line has no line break" $(IR_BAD)/cut_line.txt
 	@grep -q "^FAIL VDDL: worst drop .* so the CSV is cut or from another run" $(IR_BAD)/cut_rows.txt
 	@echo "ir maps: the three bad inputs failed as expected"
+
+# the lane's hold buffers by the endpoint that each chain of them serves, after the tree and after
+# routing; the databases are read as they stand
+REPAIR_BUILD = $(REPORTS_BUILD)/repair
+repair_classes = env REPAIR_STAGE=$(1) REPAIR_LIST=$(REPAIR_BUILD)/upl_lane.$(1).txt $(2) \
+  $(PNR) flow/lane_repair_classes.tcl > $(REPAIR_BUILD)/upl_lane.$(1).log 2>&1 \
+  || { tail -n 20 $(REPAIR_BUILD)/upl_lane.$(1).log; exit 1; }
+
+.PHONY: repair-classes-lane
+
+repair-classes-lane:
+	@test -f $(LANE_BUILD)/cts.odb -a -f $(LANE_BUILD)/route.odb || { echo "run route-lane first"; exit 1; }
+	@mkdir -p $(REPAIR_BUILD)
+	@$(call repair_classes,cts,)
+	@$(call repair_classes,route,REPAIR_PREVIOUS=$(REPAIR_BUILD)/upl_lane.cts.txt)
+	@grep -h "^repair " $(REPAIR_BUILD)/upl_lane.route.log | tee $(REPAIR_BUILD)/upl_lane.summary.txt

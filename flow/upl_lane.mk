@@ -27,6 +27,7 @@ export CTS_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export HOLD_SLACK_MARGIN = 10
+export SRAM_CLOCK_ADVANCE = 0
 
 # routing
 export ROUTE_ITERATIONS = 64
