@@ -111,3 +111,29 @@ proc hold_lane_output_nets {} {
   }
   puts "lane outputs: $held nets kept free of repair"
 }
+
+# each lane's named cells: over their own lane or elsewhere in the channel
+proc report_lane_cells {} {
+  set lanes [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "upl_lane"} continue
+    regexp {^g_lane\W+([0-9]+)} [$inst getName] -> k
+    dict set lanes $k [$inst getBBox]
+  }
+  set inside [dict create]
+  set outside [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "upl_lane"} continue
+    set name [$inst getName]
+    if {![regexp {^g_lane\\?\[([0-9]+)\\?\]\.} $name -> k] && ![regexp {^u_power\.lane_clamp\\?\[([0-9]+)\\?\]} $name -> k]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set lane [dict get $lanes $k]
+    dict incr [expr {$x >= [$lane xMin] && $x <= [$lane xMax] ? "inside" : "outside"}] $k
+  }
+  foreach k [lsort -integer [dict keys $lanes]] {
+    set over [expr {[dict exists $inside $k] ? [dict get $inside $k] : 0}]
+    set away [expr {[dict exists $outside $k] ? [dict get $outside $k] : 0}]
+    puts "lane cells $k: $over over the lane, $away elsewhere"
+  }
+}

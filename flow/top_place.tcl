@@ -5,6 +5,9 @@ hold_lane_output_nets
 read_constraints constraints/upl_top_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+if {$::env(PLACE_TOOL_SETTINGS) ne ""} {
+  source $::env(PLACE_TOOL_SETTINGS)
+}
 
 # port buffers: the gearbox inputs get theirs in the south channel, the rest in the north channel
 buffer_ports -inputs -outputs
@@ -18,11 +21,13 @@ global_connect
 
 # timing-driven placement of the stitched design
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# the chains again, in the order of the final places, so that a hop seldom leaves its clock leaf
+source flow/top_scan_stitch.tcl
+
 estimate_parasitics -placement
 repair_design
 
-# The channels' rows are about a fifth full, so repair may spend area on speed.
-set_opt_config -area_per_period 20
 repair_timing -setup
 detailed_placement
 global_connect
@@ -33,6 +38,7 @@ check_macros $::env(MACRO_HALO)
 check_top_supplies
 check_top_endpoints
 report_channels
+report_lane_cells
 
 # placed timing at SS, ideal clocks, with derates and uncertainty from the SDC
 estimate_parasitics -placement

@@ -50,7 +50,7 @@ estimate_parasitics -global_routing
 report_corners route_global
 
 # repair on the global routes at both corners
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 report_north_channel
@@ -83,6 +83,73 @@ puts "antenna [check_antennas]"
 # routed timing on extracted wires, and the router's own repair of it where the tools have one
 extract_for_timing $rules $build/route.spef
 report_corners route_extracted
+
+# The trunk is balanced on the extracted wires, ahead of the routed repair. Its branches in the
+# busy middle of the channel couple to several times as much signal wiring as those towards its
+# ends, which the estimates of the tree can't foresee. A trunk buffer swapped for the SLVT cell of
+# the same footprint keeps its wires, so the buffers on late branches are swapped one at a time,
+# while the lateness of the lanes' pins and of the branch points beside them falls.
+proc trunk_arrivals {} {
+  set pins {}
+  set points {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "upl_lane"} {
+      lappend pins [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/clk_core] arrival_max_rise]
+    } elseif {[string match clk_lane_driver_* [$inst getName]]} {
+      lappend points [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    }
+  }
+  return [list $pins $points]
+}
+proc spread {values} {
+  set values [lsort -real $values]
+  expr {[lindex $values end] - [lindex $values 0]}
+}
+proc lateness {values} {
+  set first [lindex [lsort -real $values] 0]
+  tcl::mathop::+ {*}[lmap value $values { expr {$value - $first} }]
+}
+proc trunk_lateness {} {
+  lassign [trunk_arrivals] pins points
+  expr {[lateness $pins] + [lateness $points]}
+}
+proc report_trunk {step} {
+  lassign [trunk_arrivals] pins points
+  puts [format "trunk %s: lane pins %.1f ps apart, branch points %.1f ps" $step [spread $pins] [spread $points]]
+}
+
+set slow_buffer [[[ord::get_db_block] findInst clk_trunk_root] getMaster]
+set fast_buffer [[ord::get_db] findMaster [regsub {_L$} [$slow_buffer getName] _SL]]
+if {$fast_buffer eq "NULL"} {
+  error "no SLVT cell of the footprint of [$slow_buffer getName]"
+}
+set trunk_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {([string match clk_trunk_* [$inst getName]] || [string match clk_lane_driver_* [$inst getName]])
+      && [[$inst getMaster] getName] eq [$slow_buffer getName]} {
+    lappend trunk_buffers $inst
+  }
+}
+report_trunk extracted
+set lateness [trunk_lateness]
+while {[llength $trunk_buffers]} {
+  set best ""
+  set best_lateness [expr {$lateness - 0.5}]
+  foreach inst $trunk_buffers {
+    $inst swapMaster $fast_buffer
+    set trial [trunk_lateness]
+    $inst swapMaster $slow_buffer
+    if {$trial < $best_lateness} {
+      set best $inst
+      set best_lateness $trial
+    }
+  }
+  if {$best eq ""} break
+  $best swapMaster $fast_buffer
+  set lateness $best_lateness
+  set trunk_buffers [lsearch -all -inline -not -exact $trunk_buffers $best]
+  report_trunk "[$best getName] to [$fast_buffer getName]"
+}
 if {$::env(ROUTED_REPAIR) ne ""} {
   source $::env(ROUTED_REPAIR)
   extract_for_timing $rules $build/route.spef

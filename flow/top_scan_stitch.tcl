@@ -16,7 +16,7 @@ proc centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the port that clocks a pin, through buffers and inverters
+# the port that clocks a pin, through buffers, inverters and clock gates
 proc clock_source {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -26,8 +26,14 @@ proc clock_source {iterm} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} break
     set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
   }
   return ""
 }
@@ -141,9 +147,15 @@ for {set chain 0} {$chain < $lanes} {incr chain} {
   }
   set order [not_on_first_stage $order]
 
-  # the chain leaves lane 7 through its clamp, which so far drove scan_out[k]
+  # The chain leaves lane 7 through its clamp, which before the first stitch drove scan_out[k].
+  # A second stitch, after the final placement, starts from the same clamp.
   set sink [port_sink $block "scan_out\[$chain\]"]
-  set entry [$sink getNet]
+  if {[info exists ::scan_entries($chain)]} {
+    set entry [$block findNet $::scan_entries($chain)]
+  } else {
+    set entry [$sink getNet]
+    set ::scan_entries($chain) [$entry getName]
+  }
   set clamp [[$entry getFirstOutput] getInst]
   if {![regexp {^g_lane\W+7\W+u_clamp} [$clamp getName]]} {
     error "scan_out\[$chain\] is not driven by a clamp of lane 7 but by [$clamp getName]"
@@ -179,4 +191,21 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $inst
   }
 }
-puts "scan: [llength $core_flops] clk_core and [llength $host_flops] hclk flip-flops stitched into 10 chains"
+# buffers that placement put on the hops of an earlier order and that now drive nothing
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    set found 1
+  }
+}
+puts "scan: [llength $core_flops] clk_core and [llength $host_flops] hclk flip-flops stitched into 10 chains, $removed idle buffers removed"

@@ -60,6 +60,7 @@ TOP_FLOORPLAN_SETTINGS = TOP_BUILD=$(TOP_BUILD) CORE_MARGIN=$(TOP_CORE_MARGIN) L
 TOP_PDN_SETTINGS = TOP_BUILD=$(TOP_BUILD) PDN_PIN_LAYER=$(TOP_PDN_PIN_LAYER)
 TOP_PLACE_SETTINGS = TOP_BUILD=$(TOP_BUILD) MACRO_HALO=$(TOP_LANE_HALO) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  PLACE_TOOL_SETTINGS=$(TOP_PLACE_TOOL_SETTINGS) \
   SCAN_ENABLE_FANOUT=$(TOP_SCAN_ENABLE_FANOUT) SCAN_ENABLE_BUFFER=$(TOP_SCAN_ENABLE_BUFFER) \
   CLAMP_ENABLE_FANOUT=$(TOP_CLAMP_ENABLE_FANOUT) CLAMP_ENABLE_BUFFER=$(TOP_CLAMP_ENABLE_BUFFER)
 TOP_COMMON = flow/top_setup.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_SDC) $(TOP_LANE_LEF) $(TOP_LANE_LIB)
@@ -107,7 +108,7 @@ $(TOP_BUILD)/pdn.odb: $(TOP_BUILD)/pdn.sig $(TOP_BUILD)/floorplan.odb
 
 $(TOP_BUILD)/place.sig: $(TOP_BUILD)/pdn.sig FORCE
 	@$(PYTHON) flow/stamp.py $@ $< $(TOP_COMMON) flow/top_place.tcl flow/top_scan_stitch.tcl \
-	  flow/scan_enable_tree.tcl flow/top_clamp_tree.tcl $(TOP_PLACE_SETTINGS)
+	  flow/scan_enable_tree.tcl flow/top_clamp_tree.tcl $(TOP_PLACE_TOOL_SETTINGS) $(TOP_PLACE_SETTINGS)
 
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.sig $(TOP_BUILD)/pdn.odb
 	env $(TOP_PLACE_SETTINGS) $(PNR) flow/top_place.tcl > $(TOP_BUILD)/place.log 2>&1 \
@@ -158,15 +159,19 @@ floorplan-check-top-bad: $(TOP_LANE_LEF)
 -include tools/top_layout.mk
 TOP_CTS_TOOL_ARGS ?=
 TOP_ROUTED_REPAIR ?=
+TOP_PLACE_TOOL_SETTINGS ?=
+TOP_HOLD_REPAIR_ARGS ?=
 
 TOP_LATE = flow/top_corners.tcl flow/top_checks.tcl flow/lane_checks.tcl $(TOP_SDC) $(TOP_LANE_VIEWS)
 TOP_CTS_SETTINGS = TOP_BUILD=$(TOP_BUILD) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) CTS_BUFFER=$(TOP_CTS_BUFFER) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) \
   CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) CTS_TOOL_ARGS="$(TOP_CTS_TOOL_ARGS)" \
-  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_DELAY_BUFFERS=$(TOP_CLOCK_DELAY_BUFFERS)
+  CLOCK_DELAY_BUFFER=$(TOP_CLOCK_DELAY_BUFFER) CLOCK_DELAY_BUFFERS=$(TOP_CLOCK_DELAY_BUFFERS) \
+  HOLD_REPAIR_ARGS="$(TOP_HOLD_REPAIR_ARGS)"
 TOP_ROUTE_SETTINGS = TOP_BUILD=$(TOP_BUILD) MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) \
   MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) \
-  HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTED_REPAIR=$(TOP_ROUTED_REPAIR)
+  HOLD_SLACK_MARGIN=$(TOP_HOLD_SLACK_MARGIN) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ROUTED_REPAIR=$(TOP_ROUTED_REPAIR) \
+  HOLD_REPAIR_ARGS="$(TOP_HOLD_REPAIR_ARGS)"
 TOP_FINAL_SETTINGS = TOP_BUILD=$(TOP_BUILD) FILL_CELLS="$(TOP_FILL_CELLS)"
 TOP_STAGE_FIGURES = grep -E "^(clock (tap|trunk)|lane clock|cts|repaired|route|final|drc|antenna|north channel|slew with|Total +[0-9])|[0-9] (latency|skew|setup skew)$$"
 
@@ -177,7 +182,7 @@ route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/cts.sig: $(TOP_BUILD)/place.sig FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_cts.tcl $(TOP_CTS_SETTINGS)
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_cts.tcl flow/top_trunk.tcl $(TOP_CTS_SETTINGS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sig $(TOP_BUILD)/place.odb
 	$(if $(filter route,$(LANE_VIEW_SOURCE)),,$(error the top's clock tree needs the routed lane's views: LANE_VIEW_SOURCE=route))
@@ -200,6 +205,15 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.sig $(TOP_BUILD)/route.odb
 	env $(TOP_FINAL_SETTINGS) $(PNR) flow/top_final.tcl > $(TOP_BUILD)/final.log 2>&1 \
 	  || { tail -n 30 $(TOP_BUILD)/final.log; exit 1; }
 	@$(TOP_STAGE_FIGURES) $(TOP_BUILD)/final.log
+
+# the repair buffers of the routed top by kind and by class of path
+.PHONY: repair-classes-top
+
+repair-classes-top: $(TOP_BUILD)/route.odb
+	env TOP_BUILD=$(TOP_BUILD) REPAIR_DATABASE=$< REPAIR_DETAIL=$(TOP_BUILD)/repair_buffers.txt \
+	  $(PNR) flow/top_repair_classes.tcl > $(TOP_BUILD)/repair_classes.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/repair_classes.log; exit 1; }
+	@grep "^repair buffers" $(TOP_BUILD)/repair_classes.log
 
 # the kit's cells and the routed lane's GDS replace their abstracts, and the SRAMs inside the lane
 # stay empty cells of their own name
