@@ -36,14 +36,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
-# the power figure is the period-search workload in func; -D power_test=lanes_off -D power_mode=learner_off
-# gives the power with the lanes powered down
+# the power figure is the period-search workload in func; -D power_workload=+test=lanes_off
+# -D power_mode=learner_off gives the power with the lanes powered down
 [vars]
-power_test = "workload"
+power_workload = "test=workload"
 power_mode = "func"
 
 [power]
-workload = "test=$power_test"
+workload = "$power_workload"
 mode = "$power_mode"
 
 # ports that the specification gives no budget: hresetn as the rest of AHB-Lite, scan at half the period
