@@ -19,6 +19,7 @@ help:
 -include flow/upl_top.mk
 -include flow/checks.mk
 -include flow/sims.mk
+-include flow/formal.mk
 -include flow/power_netlist.mk
 -include flow/flat.mk
 -include flow/clamp.mk

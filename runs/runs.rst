@@ -181,3 +181,57 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0 router violations; DRC passed
      - SIGNOFF PASS at both levels; 0 of 29 steps failed
+   * - ``lane_route_3``
+     - ``272405be2588``, and ``ae2a95cd97cf`` for comparison
+     - final layout, hold buffers by class, sign-off timing
+     - +37.4 (sign-off)
+     - 0
+     - +11.9 (sign-off)
+     -
+     -
+     - 25,272 cells, 4,239.8 um2
+   * - ``top_place_4``
+     - as ``top_place_2``, lane from the clean build of ``24a34ca``
+     - per-lane regions, final layout by the flow, not adopted
+     - +65.0 (SS, flow, final), -145.5 at global route
+     - -3,843 at global route
+     - +9.4 (FF, flow, final)
+     -
+     -
+     - 24,731 top cells
+   * - ``top_route_4``
+     - as ``top_place_4``
+     - final layout, repair buffers by class, sign-off timing
+     - +94.2 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     -
+     -
+     - 21,133 top cells, 3,217 um2
+   * - ``top_route_5``
+     - as ``top_route_3``
+     - final layout, trunk balanced on extracted parasitics, sign-off timing
+     - +81.5 (sign-off)
+     - 0
+     - +10.1 (sign-off)
+     -
+     -
+     -
+   * - ``rtl_gating_1``
+     - lane ``272405be2588``, top ``870d38a8adae``
+     - synthesis in a scratch folder
+     - +4 lane, +9 top (synthesis)
+     -
+     -
+     - not run
+     - not run
+     - lane 22,835 cells, 6,282.1 um2, top's own 14,786 cells, 2,265.9 um2
+   * - ``mutants_2``
+     - lane ``272405be2588``, top ``870d38a8adae``
+     - mutants, lane draws 2 and 3 at 28 and 27 of 30, top draw 2 at 21 of 30
+     -
+     -
+     -
+     -
+     -
+     -
