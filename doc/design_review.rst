@@ -66,7 +66,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - A central read multiplexer needs about 750 wires across the 12 um north channel.
      - high
      - Each lane's register array has its own read multiplexer, with a registered address broadcast and an AND-OR read chain.
-     - top global route with no overflow in the north channel (not yet run)
+     - top global route with no overflow in the north channel (M2, M4 and M6 about 45%, 55% and 46% of their track length in guides; ``runs/top_place_4.rst``)
    * - R12
      - A clock trunk from the centre gives about 130 ps of skew between lanes.
      - medium

@@ -124,7 +124,7 @@ The error latency from ``gb_data`` to ``res_err`` is 5 cycles (Interface, Result
 Top function
 ------------
 
-The top holds, for every lane, a register array in ``hclk`` above the lane with its own read multiplexer, the settings shadows, the command crossing, the status crossing, the counters and the clamps. The AHB-Lite slave and the global group sit at the centre. The registered address is broadcast along the north channel, and the lanes' read data are combined in an AND-OR chain, so only 32 read wires reach the centre.
+The top holds, for every lane, a register array in ``hclk`` with its own read multiplexer, the settings shadows, the command crossing, the status crossing, the counters and the clamps. The AHB-Lite slave and the global group sit at the centre. The registered address is broadcast along the north channel, and the lanes' read data are combined in an AND-OR chain, so only 32 read wires reach the centre.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -325,11 +325,11 @@ A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four
    * - die
      - 1,109.4 x 122.9 um, 9.0 to 1
 
-The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,670 cells against the routed lane's views (4,448 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register.
+The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,670 cells against the routed lane's views (4,448 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
 
 The outline is bounded by two goals on ``die_area_um2``, set at the RTL freeze. The frozen lane holds 6,865 um2 of cells and SRAMs after the scan swap, which at 53% utilization and 1.2:1 with the 1.08 um core margin is 127.1 x 105.8 um. With 2% more for row and track rounding a lane may take at most 13,720 um2 (128.3 x 106.9 um at 1.2:1). Eight such lanes in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 148,500 um2. The floorplan check still holds the lane to 53% +- 2 utilization, so the lane's outline follows its cell area and the goal catches a lane that grows by more than the rounding allowance.
 
-``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 480.8 um to the driver above each lane, so that the lanes' port registers see the same latency. The top's own registers hang on a short chain of delay buffers from the same branch points, sized from the lanes' timing views, so that they are balanced to the lanes' clock latency. Each register joins the chain beside the lane nearest to it, and lanes 0 and 7, which no register is nearest to, have no chain. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
+``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 480.8 um to the driver above each lane, so that the lanes' port registers see the same latency. Each lane's driver feeds that lane's clock gate, which stands beside it. The top's own registers and register clock gates hang on a delay buffer from the same branch point, beside the lane nearest to them, and lanes 0 and 7, which nothing is nearest to, have none. The trees behind the register clock gates are built first, so that the trees below the taps count the gates' delays, and the one delay buffer brings the top's registers to the lanes' clock latency. After routing, trunk buffers on late branches are swapped for the SLVT cell of the same footprint, because the branches in the busy middle of the channel couple to several times as much signal wiring as those toward its ends. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die. Bumps are on a 50 um grid with one row over the north channel: VDDL bumps only over lanes, VDD bumps only in the row over the north channel, and VSS bumps throughout.
 
 Budgets
 -------

@@ -10,7 +10,7 @@ SIGNOFF_BUILD   = $(BUILD)/make_signoff
 SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top views picture-lane-routed picture-top-routed \
   floorplan-check floorplan-check-top upf-check power-down-sim power-down-netlist-sim lane-probes-sim reset-x-sim \
   scan-shift-sim \
-  scan-shift-sim-top flat-timing clamp-check clock-report ir-maps \
+  scan-shift-sim-top flat-timing clamp-check clock-report ir-maps formal-survivors \
   floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad lane-probes-sim-bad \
   reset-x-sim-bad scan-shift-sim-bad scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad \
   ir-maps-bad

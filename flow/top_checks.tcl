@@ -71,6 +71,13 @@ proc check_top_endpoints {} {
     set pin [string trim $line]
     if {$pin eq "" || [string match "Warning:*" $pin]} continue
 
+    # The first timing update may say that the lane's model cannot tie its settings pins to
+    # cfg_load. That message is about the view, not an endpoint, so it is shown and passed over.
+    if {[string match {\[WARNING STA-3792\]*} $pin]} {
+      puts $pin
+      continue
+    }
+
     # an input that the logic never reads (htrans[0]) is listed once clocks are propagated
     set port [get_ports -quiet $pin]
     if {$port ne "" && [get_property $port direction] eq "input"

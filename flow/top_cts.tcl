@@ -14,9 +14,10 @@ set port_net [$block findNet clk_core]
 
 source flow/top_trunk.tcl
 
-# The tree builder gives a net behind a clock gate a tree only if it is listed, so the output of
-# every register clock gate is listed with the taps. The lane gates drive a lane pin alone and are
-# left out, since the lane's driver already stands beside them.
+# The tree builder gives a net behind a clock gate a tree only if it is listed. The trees behind
+# the register clock gates are built first, so that the trees above them count the gates' delays
+# when they balance their sinks. The lane gates drive a lane pin alone and are left out, since the
+# lane's driver already stands beside them.
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -27,10 +28,12 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock gates: [llength $gated_nets] gated register nets get trees"
+clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) -clk_nets $gated_nets \
+  {*}$::env(CTS_TOOL_ARGS)
 
 # trees below the taps, balanced to the lanes' insertion delay from their views, and hclk's own
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
-  -clk_nets [concat [lmap {k net} $register_taps { $net getName }] hclk $gated_nets] {*}$::env(CTS_TOOL_ARGS)
+  -clk_nets [concat [lmap {k net} $register_taps { $net getName }] hclk] {*}$::env(CTS_TOOL_ARGS)
 detailed_placement
 
 # port budgets now count from the tree's mean arrival, so the constraints are read again

@@ -163,8 +163,8 @@ proc arrival {pin} {
 }
 set chain_length $::env(CLOCK_DELAY_BUFFERS)
 if {[dict size $lane_gates]} {
-  if {$chain_length < 3} {
-    error "a delay chain of $chain_length buffers is too short to time its buffers"
+  if {$chain_length < 1} {
+    error "a delay chain of $chain_length buffers cannot be timed"
   }
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
@@ -173,8 +173,8 @@ dict for {k gate} $lane_gates {
   if {![dict exists $register_taps $k]} continue
   set lane [lindex $lanes $k 1]
   set gate_delay [expr {[arrival [$lane getName]/clk_core] - [arrival clk_lane_driver_$k/Y]}]
-  set stage_delay [expr {([arrival clk_register_delay_${k}_[expr {$chain_length - 1}]/Y] \
-    - [arrival clk_register_delay_${k}_1/Y]) / ($chain_length - 2)}]
+  set stage_delay [expr {([arrival clk_register_delay_${k}_$chain_length/Y] \
+    - [arrival clk_register_delay_${k}_1/A]) / $chain_length}]
   set extra [expr {round($gate_delay / $stage_delay)}]
   set last [dict get $register_taps $k]
   for {set i 1} {$i <= $extra} {incr i} {
