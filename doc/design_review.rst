@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, and F1 and F2 from checks on the finished layouts. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +107,36 @@ The plan was reviewed against the requirements before design work began. Each fi
      - high
      - The nets from the lanes' outputs to their clamps are kept free of repair at every layout stage, so repair buffers the clamps' outputs instead.
      - clamp check on the final top (``make clamp-check``, ``runs/top_route_3.rst``)
+   * - F3
+     - Found in a reading of the finished design against the requirements: clock gating was not used throughout. The top's register arrays, shadows, crossings, snapshots and counters, and the lane's settings and status registers at its pins, were clocked in every cycle, and in ``learner_off`` ``clk_core`` still reached the clock pin of every lane with VDDL off.
+     - medium
+     - Register groups that hold in most cycles are clocked through gates at both levels, the lane gets ``cfg_load`` for its settings registers, and each lane's clock is gated by the power control (Specification, Clock gating). Registers behind a gate went from 37% to 58% in the lane and from 0% to 89% at the top, and all eight lane clock pins are gated.
+     - the clock report's gating lines (``make clock-report``), top ``power_sequence``, ``make lane-probes-sim``, lane ``reset`` (``cfg_load``), ``runs/rtl_gating_1.rst``
+   * - F4
+     - Found in the placed top: the specification placed each lane's register array above its lane, while the placer draws it toward the centre, and nothing but clamps stood above lanes 0 and 7.
+     - low
+     - Regions per lane were tried. They lengthened global routes by 43% and filled the north channel's M4 to 72%, so the specification now describes the layout as built.
+     - ``runs/top_place_4.rst``
+   * - F5
+     - Found by classing the repair buffers: the lane's scan chains were stitched before the clock tree, so 31% of shift steps joined flops on different leaves and took 605 of 621 scan hold buffers; at the top, the router's cures for nets into or over the lanes took 5,000 to 7,000 buffers in whichever repair ran first, so the slew repair swung between 206 and 5,086 buffers.
+     - medium
+     - The lane's chains are stitched again after the tree in the order of its leaves. The top turns those cures off (no limit asks for them) and repairs hold only at the ends below the margin.
+     - ``make repair-classes-lane`` and ``make repair-classes-top``, ``runs/lane_route_3.rst``, ``runs/top_route_4.rst``
+   * - F6
+     - Found in the routed top: the lanes' clock pins spread 26 ps after routing against 4 ps after the tree, because the trunk's middle branches couple to the channel's busiest signal wiring.
+     - medium
+     - Trunk buffers on late branches are swapped on the extracted trunk for the SLVT cell of the same footprint.
+     - the route stage's trunk lines, ``runs/top_route_5.rst``
+   * - F7
+     - Found by two more draws of mutants: the lane bench left 10 and 6 of 30 alive (bar 85%), mostly in the tracker's compare and accept logic, and the top bench 9 of 30 in the second draw.
+     - medium
+     - Both benches gained cases that reach that logic at the ports. Survivors that are argued unobservable are listed with their reasons, and one earlier survivor is proved equivalent.
+     - the mutants check with ``--seed 2`` and ``--seed 3`` at both levels, ``make formal-survivors``, ``runs/mutants_2.rst``
+   * - F8
+     - Found when the top was rebuilt with the gated RTL: the tree builder does not balance the trees behind the register clock gates, so the top's ``clk_core`` registers spread over 282 ps and its ``hclk`` registers over 286 ps.
+     - high
+     - The trees behind the gates are built first, so the trees above them count the gates' delays, and one delay buffer keeps the top's registers at the lanes' latency. The deeper trees needed a placement density of 0.5 for detailed routing to close.
+     - the clock report's skew lines and the flat timing script (``runs/make_signoff_3.rst``)
    * - G1
      - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes (Supplies and power-down) say that a lane whose supply is off never gets a clock edge.
      - low

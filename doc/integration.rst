@@ -105,6 +105,18 @@ reset before it is used. While the clamps are active every lane output is held a
 no top output or counter depends on VDDL. Every lane output passes its clamp directly, and every
 clamp stands in a VDD row (``make clamp-check``).
 
+The power-down and power-up sequence is simulated twice. ``make power-down-sim`` runs it on the RTL in
+Icarus, and ``make power-down-netlist-sim`` runs it on the routed top's netlist with the kit's cell
+functions, each lane modelled by its RTL behind a wrapper that drives every lane output unknown while
+VDDL is off and returns the lane with every register and SRAM word unknown, so that only the top's
+lane reset brings it back. The netlist run checks patterns on all eight lanes, powers them down with
+gearbox traffic and register reads running for 3,000 ``clk_core`` cycles with VDDL off, and powers
+them up again, releasing LANE_RST first and CLAMP_EN after READY. It fails on any unknown top output
+in any cycle after reset and on any change of the counter snapshots across the off time. A copy of
+the netlist in which one clamp (lane 2's ``res_valid``) is bypassed makes ``pb_err_valid[2]`` unknown
+one cycle after VDDL is turned off, and the run fails (``make power-down-netlist-sim-bad``). The counter
+check has not been seen failing on a bad input, because that run stops at the unknown output first.
+
 Clocks and modes
 ----------------
 
