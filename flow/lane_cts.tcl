@@ -59,6 +59,25 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A buffer at the top of an SRAM channel draws its current along thin M1 and M2 rails to the
+# channel's M5 strap; 2 um away it dropped 0.66% of VDDL against the lane's 0.6% share, so each
+# buffer stands on the VDDL strap nearest to its pin inside the SRAM channels.
+source $build/floorplan/plan.tcl
+set strap_x {}
+foreach swire [[$block findNet VDDL] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    foreach channel $channels {
+      lassign $channel left bottom right top
+      if {$x > [ord::microns_to_dbu [expr {$left + 0.5}]] && $x < [ord::microns_to_dbu [expr {$right - 0.5}]]} {
+        lappend strap_x $x
+      }
+    }
+  }
+}
+set strap_x [lsort -integer -unique $strap_x]
+
 set buffer_master [[ord::get_db] findMaster $::env(CTS_BUFFER)]
 set bank 0
 foreach iterm $sram_clock_pins {
@@ -85,9 +104,19 @@ foreach iterm $sram_clock_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  set strap ""
+  foreach candidate $strap_x {
+    if {$strap eq "" || abs($candidate - $x) < abs($strap - $x)} {
+      set strap $candidate
+    }
+  }
+  if {$strap eq ""} {
+    error "no VDDL strap on M5 inside the SRAM channels"
+  }
+  $buffer setLocation [expr {$strap - [$buffer_master getWidth] / 2}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts "sram clock: [[$iterm getInst] getName] from [$feed getName], beside [$nearest getName]"
+  puts [format "sram clock: %s from %s, beside %s, on the strap at x %.2f um" [[$iterm getInst] getName] \
+    [$feed getName] [$nearest getName] [ord::dbu_to_microns $strap]]
   incr bank
 }
 detailed_placement
