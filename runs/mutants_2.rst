@@ -71,5 +71,33 @@ The lane proof was seen to fail on a nearby mutant that the bench kills (bit 8 o
 stuck at 1), with a counterexample in 165 s.
 
 At the top, ``--seed 2`` before the top bench work caught 21 of 30 (70%), with 1 proved equivalent and
-4 control survivors. The top's draw after its bench work is pending, and its results will be added to
-this record.
+4 control survivors. The cases added to the top bench in ``c16a8f3`` brought every draw to 28 of 30:
+
+=======  =============  ========  ============  ========
+draw     caught before  control   caught after  control
+=======  =============  ========  ============  ========
+default  28 of 30       19 of 20  28 of 30      19 of 20
+seed 2   21 of 30       16 of 20  28 of 30      18 of 20
+seed 3   27 of 30       14 of 20  28 of 30      14 of 20
+=======  =============  ========  ============  ========
+
+The new top cases: SEARCH_CYCLES after a STOP inside a window of 324 to 412 cycles, so bit 8 is set on
+every lane (s2 #2, a clamp enable stuck on that bit); no wait state on snapshot writes right after
+SNAPSHOT (s2 #96, s3 #11) or on a lane's first setting write; OKAY for writes to read-only registers
+and empty COMMAND writes during a core reset (s2 #5); no phase taken at TOLERANCE 0 with an error in
+every word (s2 #95); a square wave at TOLERANCE 2 with one error per word on a bit that neighbouring
+phases share, and a neighbour exactly two errors above the true phase (s2 #3, #29); the lane bench's
+error shapes on all eight lanes (s2 #4, #8); counters a few words short of a carry; an extra slip at
+P = 32,768 at 70% valid (s2 #27). The third draw's control figure stands exactly at its 70% bar.
+
+The top's remaining survivors, argued and not proved: s2 #9 (the search runs on after it decides;
+its results are ignored outside SEARCH), s2 #19 and s3 #18 (a status handshake step right after a
+reset, while the lanes are held in reset and read as clamped), s2 #107 (``step_minus_period``
+recomputed from values that no longer change), s2 #110 (``live_phase`` moved before FILL and
+overwritten first), default #4 (the error counter's low part cannot carry with no word counted),
+default #19 and s3 #110 (settings taken in every cycle rather than on ``cfg_load``, one cycle earlier
+inside the crossing's delay), default #103, s3 #95 and s3 #20 (crossing structure, equal values in a
+zero-delay simulation; the crossings check is the place for these), s3 #93, #100 and #101 (values
+reloaded before use), s3 #108 (a LANE_RST synchronizer stage in a core reset, at most one lane clock
+edge inside the lane's reset). The top bench does not reach a CHECK sent during SEARCH or the tie
+branch of the tracker's RANK step.
