@@ -307,7 +307,7 @@ Floorplan
 
 The block is a strip between the SerDes row (south) and the pattern block (north). Sizes below come from the first synthesis at full size and the placed layouts of both levels.
 
-A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 53% utilization and 1.2:1 its core is 124.9 x 103.7 um, and with a 1.08 um margin the lane is 127.1 x 105.8 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
+A lane synthesizes to 22,835 cells (5,861 registers) and 6,282 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 53% utilization and 1.2:1 its core is 123.8 x 103.1 um, and with a 1.08 um margin the lane is 125.9 x 105.3 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -315,17 +315,17 @@ A lane synthesizes to 24,722 cells (5,857 registers) and 6,406 um2 with its four
    * - region
      - size
    * - lanes, eight in one row
-     - 127.1 x 105.8 um each
+     - 125.9 x 105.3 um each
    * - channels between lanes and at the east and west edges
-     - 10.3 um (10.4 um at the west edge)
+     - 10.2 um (10.4 um at the west edge)
    * - north channel (the top's own logic, clamps, counters, register arrays)
      - 11.9 um (40 rows and the core margin)
    * - south channel (gearbox input buffers)
      - 5.1 um
    * - die
-     - 1,109.4 x 122.9 um, 9.0 to 1
+     - 1,099.0 x 122.3 um, 9.0 to 1
 
-The width is 8 x 127.1 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 16,670 cells against the routed lane's views (4,448 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
+The width is 8 x 125.9 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,764 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
 
 The outline is bounded by two goals on ``die_area_um2``, set at the RTL freeze. The frozen lane holds 6,865 um2 of cells and SRAMs after the scan swap, which at 53% utilization and 1.2:1 with the 1.08 um core margin is 127.1 x 105.8 um. With 2% more for row and track rounding a lane may take at most 13,720 um2 (128.3 x 106.9 um at 1.2:1). Eight such lanes in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 148,500 um2. The floorplan check still holds the lane to 53% +- 2 utilization, so the lane's outline follows its cell area and the goal catches a lane that grows by more than the rounding allowance.
 
@@ -354,9 +354,9 @@ Budgets
    * - SRAM power
      - 3 mW per macro in all (2.8 mW from its Liberty and 0.2 mW added); results that depend on it are estimates
    * - cells
-     - lane 26,000 planned, 24,722 at N_CORR = 12; the top's own 17,000 (planned 14,000 before the first synthesis gave 16,672)
+     - lane 26,000 planned, 22,835 at N_CORR = 12; the top's own 17,000 (planned 14,000 before the first synthesis gave 16,672; 14,764 with clock gating)
 
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``dcc2393``. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. Before that change the layout runs, the whole sign-off runs of both levels and the review findings called for no RTL change: the one finding of the top's gate-level simulation (F1 in the review table) was fixed in the benches. The sign-off command's ``coverage`` check measured 100% of lines and branches in the lane, and 99.6% of lines and 99.3% of branches at the top, against a bar of 90% at each level (``runs/make_signoff_2.rst``), on the RTL before clock gating, and CI runs that check at every landing. A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.
+The RTL is frozen at commit ``dbdfc0e``, the last change to ``rtl/``. An earlier freeze at ``dcc2393`` held through the first sign-off of both levels. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. The sign-off command's ``coverage`` check measures the gated RTL at every landing in CI, against a bar of 90% at each level (figures in the README). A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.
