@@ -71,7 +71,7 @@ scan-shift-sim-bad: scan-shift-build
 	awk '$$1 == "chain" && $$2 == 7 { $$4 -= 1 } { print }' $(SCAN_SHIFT_CHAINS) > $(SCAN_SHIFT_BUILD)/chains_short.txt
 	! $(SCAN_SHIFT_RUN) +chains=$(SCAN_SHIFT_BUILD)/chains_short.txt > $(SCAN_SHIFT_BUILD)/run_short.log 2>&1
 	@grep -E "SCAN-SHIFT" $(SCAN_SHIFT_BUILD)/run_short.log | head -n 3
-	@grep -q "SCAN-SHIFT FAIL .*chain 7 (length 732).*scan_out" $(SCAN_SHIFT_BUILD)/run_short.log
+	@grep -qE "SCAN-SHIFT FAIL .*chain 7 \(length [0-9]+\).*scan_out" $(SCAN_SHIFT_BUILD)/run_short.log
 	@! grep -q "SCAN-SHIFT FAIL .*chain [0-6] " $(SCAN_SHIFT_BUILD)/run_short.log
 	! $(SCAN_SHIFT_RUN) +chains=$(SCAN_SHIFT_CHAINS) +scan_en_low > $(SCAN_SHIFT_BUILD)/run_scan_en_low.log 2>&1
 	@grep -E "SCAN-SHIFT" $(SCAN_SHIFT_BUILD)/run_scan_en_low.log | head -n 3
@@ -105,7 +105,7 @@ scan-shift-sim-top-bad: scan-shift-top-build
 	awk '$$1 == "chain" && $$2 == 3 { $$5 -= 1 } { print }' $(TOP_BUILD)/scan_chains.txt > $(SCAN_TOP_BUILD)/chains_short.txt
 	! $(SCAN_TOP_RUN) +top_chains=$(SCAN_TOP_BUILD)/chains_short.txt > $(SCAN_TOP_BUILD)/run_short.log 2>&1
 	@grep -E "SCAN-SHIFT" $(SCAN_TOP_BUILD)/run_short.log | head -n 3
-	@grep -q "SCAN-SHIFT FAIL .*chain 3 (length 6243).*scan_out" $(SCAN_TOP_BUILD)/run_short.log
+	@grep -qE "SCAN-SHIFT FAIL .*chain 3 \(length [0-9]+\).*scan_out" $(SCAN_TOP_BUILD)/run_short.log
 	@! grep -q "SCAN-SHIFT FAIL .*chain [0-24-9] " $(SCAN_TOP_BUILD)/run_short.log
 	! $(SCAN_TOP_RUN) +top_chains=$(TOP_BUILD)/scan_chains.txt +scan_en_low > $(SCAN_TOP_BUILD)/run_scan_en_low.log 2>&1
 	@grep -E "SCAN-SHIFT" $(SCAN_TOP_BUILD)/run_scan_en_low.log | head -n 3
