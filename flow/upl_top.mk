@@ -137,7 +137,7 @@ early-top: $(TOP_BUILD)/place.odb
 
 # floorplan and scan targets on the placed top, and on a small layout that breaks each of them
 TOP_CHECK_INPUTS = flow/upl_top.mk flow/upl_lane.mk $(TOP_LANE_LEF)
-TOP_BAD_MESSAGES = 'aspect 5.55:1' 'g_lane[3].u_lane out of row' 'between lanes 0 and 1 20.31 um' \
+TOP_BAD_MESSAGES = 'aspect 5.55:1' 'g_lane[3].u_lane out of row' 'channels       over 12 um or absent: between lanes 0 and 1 ' \
   'pb_err[2] on south' '1 signal nets above M7' 'stray_buf inside g_lane[4].u_lane' \
   'g_lane[2].u_clamp.g_bit[72].u_and not above lane 2' 'chain 0 passes lanes 0 2'
 
