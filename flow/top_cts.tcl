@@ -35,6 +35,7 @@ clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) -
 clock_tree_synthesis -root_buf $::env(CTS_BUFFER) -buf_list $::env(CTS_BUFFER) \
   -clk_nets [concat [lmap {k net} $register_taps { $net getName }] hclk] {*}$::env(CTS_TOOL_ARGS)
 detailed_placement
+source flow/top_tap_balance.tcl
 
 # port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1

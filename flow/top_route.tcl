@@ -59,11 +59,13 @@ report_corners route_repaired
 
 # Sign-off measures slew on the scan enable nets too, which case analysis holds constant in every
 # mode, and repair skips constant nets. So repair_design runs once with scan_en and test_mode free.
+# Its margin is 20%, because sign-off read 358 ps at the end of a long routed net that the flow's
+# extraction put at 314 ps, against a limit of 320 ps.
 proc repair_scan_slew {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   estimate_parasitics -global_routing
-  repair_design -slew_margin 10
+  repair_design -slew_margin 20
   delete_clock [all_clocks]
   read_constraints constraints/upl_top_func.sdc
   set_propagated_clock [all_clocks]
@@ -150,7 +152,11 @@ while {[llength $trunk_buffers]} {
   set trunk_buffers [lsearch -all -inline -not -exact $trunk_buffers $best]
   report_trunk "[$best getName] to [$fast_buffer getName]"
 }
+# Sign-off read up to twice the flow's slew at the far end of some long routed nets (476 ps against
+# 230 ps, 65 um from an INVx2), over the limit of 320 ps, so the routed repair works to 200 ps. The
+# limit holds in this session only; the SDC keeps the specification's.
 if {$::env(ROUTED_REPAIR) ne ""} {
+  set_max_transition 200 [current_design]
   source $::env(ROUTED_REPAIR)
   extract_for_timing $rules $build/route.spef
 }

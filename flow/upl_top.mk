@@ -182,7 +182,7 @@ route-top: $(TOP_BUILD)/route.odb
 final-top: $(TOP_BUILD)/final.gds
 
 $(TOP_BUILD)/cts.sig: $(TOP_BUILD)/place.sig FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_cts.tcl flow/top_trunk.tcl $(TOP_CTS_SETTINGS)
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_cts.tcl flow/top_trunk.tcl flow/top_tap_balance.tcl $(TOP_CTS_SETTINGS)
 
 $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.sig $(TOP_BUILD)/place.odb
 	$(if $(filter route,$(LANE_VIEW_SOURCE)),,$(error the top's clock tree needs the routed lane's views: LANE_VIEW_SOURCE=route))

@@ -101,7 +101,7 @@ reason = "rst_core_n is asynchronous and enters each domain through a two-flop r
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_global.preload"]
+from = ["u_global.preload_high", "u_global.preload_low"]
 to = ["u_preload_cdc.shadow"]
 reason = "PRELOAD is held while its update toggle crosses, and the shadow loads on the synchronized toggle"
 
@@ -125,6 +125,6 @@ reason = "the status group is held while its request toggle crosses, and the hcl
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_lane[*].u_counters.u_bits.snapshot", "g_lane[*].u_counters.u_bits.snapshot_wrap", "g_lane[*].u_counters.u_errors.snapshot", "g_lane[*].u_counters.u_errors.snapshot_wrap"]
+from = ["g_lane[*].u_counters.u_bits.snapshot_high", "g_lane[*].u_counters.u_bits.snapshot_low", "g_lane[*].u_counters.u_bits.snapshot_middle", "g_lane[*].u_counters.u_bits.snapshot_wrap", "g_lane[*].u_counters.u_errors.snapshot_high", "g_lane[*].u_counters.u_errors.snapshot_low", "g_lane[*].u_counters.u_errors.snapshot_middle", "g_lane[*].u_counters.u_errors.snapshot_wrap"]
 to = ["hrdata"]
 reason = "snapshots change only while SNAP_BUSY is set, which clears on the synchronized done toggle, and snapshot reads wait while it is set"

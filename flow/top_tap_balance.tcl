@@ -1,0 +1,155 @@
+# The trees below the taps differ in depth with their registers and gates, so the top's registers
+# beside one lane can arrive 100 ps or more before those beside another, which the port budgets
+# can't allow. Each tap whose registers arrive early is delayed at its root by delay buffers, until
+# their mean arrival is nearest to the mean of the taps' means, timed at the slow corner on the
+# placed tree. Later taps are left as they are, since the clamp enables beside the lanes launch into
+# the pattern-block outputs' budget.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc register_arrivals {net} {
+  set arrivals {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        if {[$iterm getMTerm] eq [[$inst findITerm CLK] getMTerm]} {
+          lappend nets [[$inst findITerm GCLK] getNet]
+        }
+      } else {
+        set pin [get_pins [string map {[ \\[ ] \\]} "[$inst getName]/[[$iterm getMTerm] getName]"]]
+        if {[get_property $pin is_register_clock]} {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
+      }
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set tap_means [dict create]
+dict for {k net} $register_taps {
+  set arrivals [register_arrivals $net]
+  if {[llength $arrivals]} {
+    dict set tap_means $k [mean $arrivals]
+  }
+}
+set target [mean [dict values $tap_means]]
+
+# The clamp enables launch into the pattern-block outputs' 550 ps budget, so they keep the tap's
+# own timing: they are hung on the tap's root, ahead of the delay buffers.
+proc clamp_enable_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match {u_power.lane_clamp*} [$inst getName]]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# one buffer at a time, timed again after each, until the tap's registers come within half a
+# buffer of the target
+set inserted 0
+set clamp_taps [dict create]
+dict for {k tap_mean} $tap_means {
+  set last [dict get $register_taps $k]
+  set clamp_pins [clamp_enable_pins $last]
+  set count 0
+  set now $tap_mean
+  while {$count < 6} {
+    set name clk_tap_delay_${k}_[expr {$count + 1}]
+    set inst [odb::dbInst_create $block $delay_master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    foreach iterm [$last getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} continue
+      $iterm disconnect
+      $iterm connect $out
+    }
+    [$inst findITerm A] connect $last
+    [$inst findITerm Y] connect $out
+    $inst setLocation [expr {int([lindex $lane_x $k])}] $trunk_y
+    $inst setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set trial [mean [register_arrivals $out]]
+    if {abs($trial - $target) >= abs($now - $target)} {
+      # the buffer overshoots: it is taken out again
+      foreach iterm [$out getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT" || [$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $last
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      estimate_parasitics -placement
+      break
+    }
+    set now $trial
+    set last $out
+    incr count
+  }
+  incr inserted $count
+  dict set clamp_taps $k $clamp_pins
+  puts [format "clock tap %d: registers at %.1f ps mean, %.1f ps after %d delay buffers, target %.1f ps" \
+    $k $tap_mean $now $count $target]
+}
+# Each lane's clamp enable registers get a chain of their own from the tap's root, timed 20 ps
+# ahead of the target: later, the enables miss the pattern-block outputs' budget through the clamps,
+# and much earlier they fall outside the port registers' skew.
+set clamp_target [expr {$target - 20.0}]
+dict for {k pins} $clamp_taps {
+  if {![llength $pins]} continue
+  set last [dict get $register_taps $k]
+  set count 0
+  set now 0.0
+  while {$count < 8} {
+    set name clk_clamp_delay_${k}_[expr {$count + 1}]
+    set inst [odb::dbInst_create $block $delay_master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    [$inst findITerm A] connect $last
+    [$inst findITerm Y] connect $out
+    $inst setLocation [expr {int([lindex $lane_x $k])}] $trunk_y
+    $inst setPlacementStatus PLACED
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    estimate_parasitics -placement
+    set trial [mean [register_arrivals $out]]
+    incr count
+    set last $out
+    set now $trial
+    if {$trial >= $clamp_target - 10.0} break
+  }
+  puts [format "clock tap %d: %d clamp enable registers at %.1f ps after %d delay buffers, target %.1f ps" \
+    $k [llength $pins] $now $count $clamp_target]
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match clk_tap_delay_* [$inst getName]] || [string match clk_clamp_delay_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
