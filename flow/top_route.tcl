@@ -65,7 +65,7 @@ proc repair_scan_slew {} {
   unset_case_analysis [get_ports scan_en]
   unset_case_analysis [get_ports test_mode]
   estimate_parasitics -global_routing
-  repair_design -slew_margin 20
+  repair_design -slew_margin 20 -cap_margin 50
   delete_clock [all_clocks]
   read_constraints constraints/upl_top_func.sdc
   set_propagated_clock [all_clocks]

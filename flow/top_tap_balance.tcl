@@ -114,10 +114,10 @@ dict for {k tap_mean} $tap_means {
   puts [format "clock tap %d: registers at %.1f ps mean, %.1f ps after %d delay buffers, target %.1f ps" \
     $k $tap_mean $now $count $target]
 }
-# Each lane's clamp enable registers get a chain of their own from the tap's root, timed 20 ps
-# ahead of the target: later, the enables miss the pattern-block outputs' budget through the clamps,
-# and much earlier they fall outside the port registers' skew.
-set clamp_target [expr {$target - 20.0}]
+# Each lane's clamp enable registers get a chain of their own from the tap's root, timed to the
+# target and not to their tap's tree: later, the enables miss the pattern-block outputs' budget
+# through the clamps, and 20 ps earlier they fell 54 ps from the port registers' mean.
+set clamp_target $target
 dict for {k pins} $clamp_taps {
   if {![llength $pins]} continue
   set last [dict get $register_taps $k]
