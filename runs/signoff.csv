@@ -2,33 +2,33 @@ name,figure,value
 upl_lane,bench_correlators,12
 upl_lane,bench_error_latency_cycles,5
 upl_lane,bench_search_pairs_per_cycle,764.5
-upl_lane,cell_area_um2,4402.46
-upl_lane,core_area_um2,12949.8
-upl_lane,die_area_um2,13448.2
+upl_lane,cell_area_um2,4243.32
+upl_lane,core_area_um2,12765.4
+upl_lane,die_area_um2,13260.2
 upl_lane,excepted_endpoints,0
 upl_lane,exceptions,2
-upl_lane,hold_slack_ns,0.01147
+upl_lane,hold_slack_ns,0.012222
 upl_lane,period_ns,1
-upl_lane,power_mw,23.7039
+upl_lane,power_mw,21.7938
 upl_lane,search_pairs_per_correlator,63.7083
-upl_lane,setup_slack_ns,0.039759
-upl_lane,synth_cells,24718
-upl_lane,timed_endpoints,24182
-upl_lane,wire_length_um,177630
+upl_lane,setup_slack_ns,0.04982
+upl_lane,synth_cells,22831
+upl_lane,timed_endpoints,24246
+upl_lane,wire_length_um,181380
 upl_top,bench_correlators,12
 upl_top,bench_error_latency_cycles,5
 upl_top,bench_search_pairs_per_cycle,762.8
-upl_top,cell_area_um2,3883.16
-upl_top,core_area_um2,133630
-upl_top,die_area_um2,136287
+upl_top,cell_area_um2,3370.82
+upl_top,core_area_um2,131786
+upl_top,die_area_um2,134420
 upl_top,excepted_endpoints,7842
 upl_top,exceptions,15
-upl_top,hold_slack_ns,0.010057
+upl_top,hold_slack_ns,0.008151
 upl_top,max_delays_ns,29.6
 upl_top,period_ns,1
-upl_top,power_mw,197.293
+upl_top,power_mw,178.267
 upl_top,search_pairs_per_correlator,63.5667
-upl_top,setup_slack_ns,0.081491
-upl_top,synth_cells,16670
-upl_top,timed_endpoints,30452
-upl_top,wire_length_um,362461
+upl_top,setup_slack_ns,0.086782
+upl_top,synth_cells,14764
+upl_top,timed_endpoints,30610
+upl_top,wire_length_um,345680
