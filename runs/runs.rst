@@ -228,10 +228,19 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - lane 22,835 cells, 6,282.1 um2, top's own 14,786 cells, 2,265.9 um2
    * - ``mutants_2``
      - lane ``272405be2588``, top ``870d38a8adae``
-     - mutants, lane draws 2 and 3 at 28 and 27 of 30, top draw 2 at 21 of 30
+     - mutants, lane draws 2 and 3 at 28 and 27 of 30, top draws 2 and 3 at 28 of 30 after the bench cases (21 and 27 before)
      -
      -
      -
      -
      -
      -
+   * - ``top_route_6``
+     - lane ``272405be2588``, top ``870d38a8adae``
+     - routed top with the gated RTL, trees and taps balanced
+     - +86.8 (sign-off)
+     - 0
+     - +8.2 (sign-off, FF)
+     - 0
+     - 0
+     - top's own 21,833 cells, 3,370.8 um2
