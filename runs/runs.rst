@@ -244,3 +244,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - top's own 21,833 cells, 3,370.8 um2
+   * - ``drc_seeds_1``
+     - lane ``272405be2588``
+     - DRC of the final lane with seeds 2 and 3 (the top's not run)
+     -
+     -
+     -
+     -
+     - 0 in three draws
+     -
