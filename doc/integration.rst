@@ -68,8 +68,8 @@ Supplies and power-down
      - throughout
 
 The bumps stand on a 50 um grid. M8 and M9 carry all three nets over the whole die, and the block's
-supply pins are its M9 straps. The static IR drop in the block was 1.11% on VDDL and 0.54% on VDD at
-the workload's power (``runs/make_signoff_1.rst``). Both figures are estimates, because the SRAMs'
+supply pins are its M9 straps. The static IR drop in the block was 1.09% on VDDL and 0.74% on VDD at
+the workload's power (``runs/make_signoff_3.rst``). Both figures are estimates, because the SRAMs'
 power is assumed, and the chip's own drop comes on top.
 
 VDDL may be switched off only after the clamps are active and the lane clocks have stopped. The

@@ -253,3 +253,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      -
      - 0 in three draws
      -
+   * - ``make_signoff_3``
+     - lane ``272405be2588``, top ``870d38a8adae``
+     - ``make signoff`` from a clean checkout of ``df74e52``, SIGNOFF PASS at both levels, 0 of 34 steps failed
+     - +49.8 lane, +86.8 top (sign-off)
+     - 0
+     - +12.2 lane, +8.2 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
