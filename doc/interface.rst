@@ -10,68 +10,100 @@ Top-level ports
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 8 10 60
+   :widths: 22 7 9 7 7 48
 
    * - port
      - dir
      - clock
+     - side
+     - layer
      - function
    * - ``clk_core``
      - in
      -
+     - north
+     - M5
      - core clock, 1.0 GHz
    * - ``rst_core_n``
      - in
      - async
+     - north
+     - M5
      - core reset, active low, synchronized inside
    * - ``hclk``
      - in
      -
+     - north
+     - M5
      - AHB-Lite clock, 250 MHz, asynchronous to ``clk_core``
    * - ``hresetn``
      - in
      - ``hclk``
+     - north
+     - M5
      - AHB-Lite reset, active low, asserted and released on ``hclk``
    * - ``gb_valid[7:0]``
      - in
      - ``clk_core``
+     - south
+     - M5
      - lane k's gearbox word is valid in this cycle
    * - ``gb_data[511:0]``
      - in
      - ``clk_core``
+     - south
+     - M5
      - lane k's word is bits 64k+63 to 64k; bit 64k is the first in time
    * - ``pb_lock[7:0]``
      - out
      - ``clk_core``
+     - north
+     - M5
      - lane k is locked (``res_lock`` of the lane through its clamp)
    * - ``pb_err_valid[7:0]``
      - out
      - ``clk_core``
+     - north
+     - M5
      - lane k checked one word in this cycle (``res_valid``)
    * - ``pb_err[7:0]``
      - out
      - ``clk_core``
+     - north
+     - M5
      - that word had at least one bit error (``res_err``)
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``
      - in
      - ``hclk``
+     - north
+     - M5
      - AHB-Lite slave inputs; ``hburst``, ``hprot`` and ``hmastlock`` are not used
    * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
      - out
      - ``hclk``
+     - north
+     - M5
      - AHB-Lite slave outputs
    * - ``scan_en``
      - in
      -
+     - north
+     - M5
      - scan shift enable, 0 in functional operation
    * - ``test_mode``
      - in
      -
+     - north
+     - M5
      - 1 during any scan test; makes the clamps transparent
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - in, out
      -
+     - north
+     - M5
      - chains 0 to 7 are ``clk_core`` chains through all eight lanes; chains 8 and 9 hold the ``hclk`` registers
+
+Each lane's gearbox pins stand directly under the lane's own gearbox pins and its pattern-block pins directly over its result pins, the pins of scan chains 0 to 7 stand over lane 0, and the clock, reset, AHB-Lite and remaining test pins are at the middle of the north edge.
 
 In functional operation ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is ignored. The RTL drives ``scan_out`` to 0 until the chains are stitched.
 
@@ -82,53 +114,85 @@ Every port of ``upl_lane`` except ``clk_core`` and the scan ports is registered 
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 8 62
+   :widths: 30 7 7 7 49
 
    * - port
      - dir
+     - side
+     - layer
      - function
    * - ``clk_core``
      - in
+     - north
+     - M5
      - the partition's only clock, gated in the top by the power control
    * - ``rst_n``
      - in
+     - north
+     - M5
      - synchronous reset, active low, driven by the top's power control
    * - ``gb_valid``, ``gb_data[63:0]``
      - in
+     - south
+     - M5
      - gearbox word and its valid; bit 0 is the first in time
    * - ``cfg_lag_min[15:0]``, ``cfg_lag_max[15:0]``, ``cfg_threshold[15:0]``
      - in
+     - north
+     - M5
      - period search settings
    * - ``cfg_tolerance[6:0]``, ``cfg_lock_words[7:0]``, ``cfg_slip_words[7:0]``, ``cfg_slip_bits[6:0]``
      - in
+     - north
+     - M5
      - tracker and lock settings
    * - ``cfg_load``
      - in
+     - north
+     - M5
      - high for one cycle when the ``cfg_*`` settings have changed; the lane takes them one cycle later, and in every cycle of its reset
    * - ``cmd_learn``, ``cmd_check``, ``cmd_stop``
      - in
+     - north
+     - M5
      - one-cycle commands
    * - ``res_valid``
      - out
+     - north
+     - M5
      - one checked word in this cycle
    * - ``res_err``, ``res_err_bits[6:0]``
      - out
+     - north
+     - M5
      - that word had an error, and its number of bit errors (0 to 64)
    * - ``res_lock``
      - out
+     - north
+     - M5
      - lock state
    * - ``sts_state[2:0]``, ``sts_code[2:0]``
      - out
+     - north
+     - M5
      - lane state and last status code (tables below)
    * - ``sts_period[15:0]``, ``sts_min_count[15:0]``
      - out
+     - north
+     - M5
      - period P found by the last search and its mismatch count M(P)
    * - ``sts_search_cycles[23:0]``
      - out
+     - north
+     - M5
      - length of the last search in cycles, saturating
    * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in, in, out
+     - north
+     - M5
      - scan; eight chains
+
+The gearbox pins are spread along the south edge in bit order with ``gb_valid`` at the middle, and on the north edge the inputs take the west half, ``clk_core`` the middle and the outputs the east half, with each chain's ``scan_in`` and ``scan_out`` side by side across the whole edge.
 
 Every lane output reaches the top through a clamp. All clamps hold their output at 0.
 

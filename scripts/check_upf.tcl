@@ -4,6 +4,15 @@ set top $::env(UPF_TOP)
 foreach lef $::env(UPF_LEFS) {
   read_lef $lef
 }
+
+# With Liberty views the clamp enables are traced through the buffers and inverters that the
+# layout put on them. Without, each clamp must sit on the isolation signal's own net.
+set traced [expr {[info exists ::env(UPF_LIBS)] && $::env(UPF_LIBS) ne ""}]
+if {$traced} {
+  foreach lib $::env(UPF_LIBS) {
+    read_liberty $lib
+  }
+}
 read_verilog $::env(UPF_NETLIST)
 link_design $top
 
@@ -53,9 +62,70 @@ proc option_value {arguments option} {
   return [lindex $arguments [expr {$at + 1}]]
 }
 
+proc option_values {arguments option} {
+  set values {}
+  foreach at [lsearch -all -exact $arguments $option] {
+    lappend values [lindex $arguments [expr {$at + 1}]]
+  }
+  return $values
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+# the net that drives an enable pin, found back through buffers and inverters, with its polarity
+set cell_kinds [dict create]
+proc cell_kind {master} {
+  set name [$master getName]
+  if {![dict exists $::cell_kinds $name]} {
+    set kind other
+    set cell [expr {$::traced ? [lindex [get_lib_cells -quiet $name] 0] : ""}]
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    dict set ::cell_kinds $name $kind
+  }
+  return [dict get $::cell_kinds $name]
+}
+
+proc enable_source {iterm} {
+  set net [$iterm getNet]
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set kind [cell_kind [[$driver getInst] getMaster]]
+    if {$kind eq "other"} {
+      break
+    }
+    if {$kind eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+    foreach input [[$driver getInst] getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return [list $net $inverted]
+}
+
 # record every name the file uses, then let the reader take the command
 set supply_ports {}
+set supply_sets [dict create]
 set domains [dict create]
+set domain_supplies [dict create]
+set scope_domain ""
 set strategies [dict create]
 set mapped [dict create]
 set uses {}
@@ -66,8 +136,15 @@ proc note {command arguments} {
     create_supply_port {
       lappend ::supply_ports $name
     }
+    create_supply_set {
+      dict set ::supply_sets $name [option_values $arguments -function]
+    }
     create_power_domain {
       dict set ::domains $name [option_value $arguments -elements]
+      dict set ::domain_supplies $name [option_values $arguments -supply]
+      if {[lsearch -exact $arguments -include_scope] >= 0} {
+        set ::scope_domain $name
+      }
       foreach element [option_value $arguments -elements] {
         lappend ::uses [list element $element $command]
       }
@@ -83,6 +160,8 @@ proc note {command arguments} {
         elements [option_value $arguments -elements] \
         applies_to [option_value $arguments -applies_to] \
         signal [option_value $arguments -isolation_signal] \
+        supply [option_value $arguments -isolation_supply] \
+        clamp [option_value $arguments -clamp_value] \
         off [expr {[lsearch -exact $arguments -no_isolation] >= 0}]]
       foreach element [option_value $arguments -elements] {
         lappend ::uses [list element $element $command]
@@ -106,8 +185,8 @@ proc note {command arguments} {
   }
 }
 
-foreach command {create_supply_port create_power_domain connect_supply_net set_isolation set_level_shifter
-                 map_isolation_cell} {
+foreach command {create_supply_port create_supply_set create_power_domain connect_supply_net set_isolation
+                 set_level_shifter map_isolation_cell} {
   if {[info commands $command] eq ""} {
     puts "UPF-FAULT: this reader has no $command"
     exit 1
@@ -170,6 +249,67 @@ foreach use $uses {
 }
 puts "names: [llength $uses] checked"
 
+# domains with their supplies and elements
+set instances [$block getInsts]
+set element_domain [dict create]
+dict for {domain elements} $domains {
+  foreach element $elements {
+    dict set element_domain $element $domain
+  }
+}
+set domain_primary [dict create]
+set fed {}
+dict for {domain elements} $domains {
+  set primary ""
+  foreach supply [dict get $domain_supplies $domain] {
+    if {[lindex $supply 0] eq "primary"} {
+      set primary [lindex $supply 1]
+    }
+  }
+  set power ""
+  set ground ""
+  if {[dict exists $supply_sets $primary]} {
+    foreach function [dict get $supply_sets $primary] {
+      lassign $function role net
+      if {$role eq "power"} {
+        set power $net
+      } elseif {$role eq "ground"} {
+        set ground $net
+      }
+    }
+  }
+  if {$power eq "" || $ground eq ""} {
+    fault "$domain: primary supply '$primary' has no power and ground net"
+  }
+  lappend fed $power $ground
+  dict set domain_primary $domain $primary
+  if {$domain eq $scope_domain} {
+    set inside [expr {[llength $instances] - [dict size $element_domain]}]
+    puts "domain $domain: primary $primary (power $power, ground $ground), the scope of $top, $inside instances"
+  } else {
+    puts "domain $domain: primary $primary (power $power, ground $ground), [llength $elements] elements: [join $elements {, }]"
+  }
+}
+if {$scope_domain eq ""} {
+  fault "no domain holds the scope of $top"
+}
+
+# every supply pin of the level feeds a domain, so a missing domain shows by its supply
+if {[info exists ::env(UPF_SUPPLIES)]} {
+  foreach supply $::env(UPF_SUPPLIES) {
+    if {$supply ni $fed} {
+      fault "no domain is fed by $supply, a supply pin of $top"
+    }
+  }
+}
+
+proc domain_of {name} {
+  if {[dict exists $::element_domain $name]} {
+    return [dict get $::element_domain $name]
+  }
+  return $::scope_domain
+}
+
 # every instance of a master that a domain names must be in that domain
 dict for {domain elements} $domains {
   set masters {}
@@ -189,6 +329,7 @@ dict for {domain elements} $domains {
 }
 
 # every output of an isolated instance passes a mapped clamp on the strategy's signal
+set covered [dict create]
 dict for {strategy settings} $strategies {
   if {[dict get $settings off] || [dict get $settings applies_to] ni {outputs both}} {
     continue
@@ -199,7 +340,7 @@ dict for {strategy settings} $strategies {
     fault "$strategy: isolation signal [dict get $settings signal] is not a connected pin"
     continue
   }
-  set signal_net [$signal_iterm getNet]
+  set signal_source [enable_source $signal_iterm]
   set elements [dict get $settings elements]
   if {$elements eq ""} {
     set elements [dict get $domains [dict get $settings domain]]
@@ -236,7 +377,7 @@ dict for {strategy settings} $strategies {
         }
         set enabled 0
         foreach other [$clamp getITerms] {
-          if {$other ne $load && [$other getNet] eq $signal_net} {
+          if {$other ne $load && [$other getNet] ne "NULL" && [enable_source $other] eq $signal_source} {
             set enabled 1
           }
         }
@@ -244,14 +385,65 @@ dict for {strategy settings} $strategies {
           fault "$strategy: clamp $clamp_name of $pin is not on the isolation signal"
           continue
         }
+        set clamp_domain [domain_of $clamp_name]
+        set clamp_supply [expr {[dict exists $domain_primary $clamp_domain] ? [dict get $domain_primary $clamp_domain] : ""}]
+        if {[dict get $settings supply] ne "" && $clamp_supply ne [dict get $settings supply]} {
+          fault "$strategy: clamp $clamp_name stands in $clamp_domain on $clamp_supply, not on the isolation supply"
+        }
+        dict set covered $clamp_name "$clamp_domain on $clamp_supply"
         incr clamps
       }
     }
   }
-  puts "$strategy: $outputs outputs, $clamps clamps on [dict get $settings signal]"
+  set count [expr {[llength $elements] == 1 ? "1 instance" : "[llength $elements] instances"}]
+  puts "$strategy: $count ([join $elements {, }]), $outputs outputs, $clamps clamps\
+    ([join $cells {, }], clamp value [dict get $settings clamp]) on [dict get $settings signal]"
   if {$outputs == 0} {
     fault "$strategy: isolates no connected output"
   }
+}
+
+# every clamp of the netlist, found as a load of a partition's output, is named by a strategy
+if {[info exists ::env(UPF_PARTITION)]} {
+  set partition $::env(UPF_PARTITION)
+  set partitions 0
+  set loads 0
+  foreach inst $instances {
+    if {[[$inst getMaster] getName] ne $partition} {
+      continue
+    }
+    incr partitions
+    set name [plain [$inst getName]]
+    set missing {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL" || [$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[llength [[$iterm getNet] getBTerms]] > 0} {
+        fault "$name/[[$iterm getMTerm] getName] reaches a port of $top"
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load eq $iterm} {
+          continue
+        }
+        incr loads
+        set clamp_name [plain [[$load getInst] getName]]
+        if {![dict exists $covered $clamp_name]} {
+          lappend missing $clamp_name
+        }
+      }
+    }
+    if {[llength $missing]} {
+      fault "[llength $missing] clamps on the outputs of $name are named by no isolation strategy\
+        ([lindex $missing 0] and [expr {[llength $missing] - 1}] more)"
+    }
+  }
+  if {$partitions == 0} {
+    fault "no instance of $partition in $top"
+  }
+  set places [lsort -unique [dict values $covered]]
+  puts "clamps: $loads cells on the outputs of $partitions $partition instances, [dict size $covered] named by a\
+    strategy, standing in [join $places {, }]"
 }
 
 if {$faults > 0} {
