@@ -25,5 +25,7 @@ help:
 -include flow/clamp.mk
 -include flow/reports.mk
 -include flow/views.mk
+-include flow/views_checks.mk
+-include flow/views_liberty.mk
 -include flow/signoff.mk
 -include tb/bench.mk

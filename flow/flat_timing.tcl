@@ -5,8 +5,8 @@ set out $::env(FLAT_OUT)
 set top_build $::env(TOP_BUILD)
 set lane_build $::env(LANE_BUILD)
 
-if {$corner ni {SS FF}} {
-  error "FLAT_CORNER is $corner, not SS or FF"
+if {$corner ni {SS TT FF}} {
+  error "FLAT_CORNER is $corner, not SS, TT or FF"
 }
 set sdc constraints/upl_top_$mode.sdc
 if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
@@ -265,4 +265,11 @@ puts [format "FLAT corner=%s mode=%s setup_wns_ps=%.1f setup_tns_ps=%.1f hold_wn
 if {[llength $failures]} {
   puts "flat timing failed: [join $failures {, }]"
   exit 1
+}
+
+# Per-port timing for the comparison with the Liberty views. It comes after the verdict, because
+# it takes the paths from inputs to outputs out of timing and drops the credit for shared clock paths.
+if {[info exists ::env(FLAT_PORT_TABLE)] && $::env(FLAT_PORT_TABLE) ne ""} {
+  source flow/port_timing.tcl
+  write_port_timing $::env(FLAT_PORT_TABLE)
 }

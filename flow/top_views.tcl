@@ -33,6 +33,69 @@ puts "top view $corner: [llength [all_clocks]] clocks, [llength [all_inputs]] in
 
 set name upl_top_[string tolower $corner]
 write_timing_model -library_name $name $views/$name.lib
+
+# The SDC bounds the asynchronous inputs and the crossings at the ports by set_max_delay
+# -ignore_clock_latency, while the model holds the clock latency in every arc. Under a bound of
+# that kind at the chip, the synchronizer inputs would read a latency too early and the snapshot
+# reads a latency too late, so those arcs are moved by it. The move holds only for bounds that
+# leave the latency out.
+foreach file [glob $views/view_func*.sdc] {
+  foreach line [split [read [set in [open $file]]] \n] {
+    if {[regexp {^\s*set_max_delay\M} $line] && ![regexp -- {-ignore_clock_latency} $line]} {
+      error "$file: a set_max_delay that counts the clock latency, which the view's moved arcs do not allow for"
+    }
+  }
+  close $in
+}
+set crossings {}
+
+# inputs: setup by the early clock arrival at each capturing register
+foreach port [all_inputs -no_clocks] {
+  foreach clock [all_clocks] {
+    set latency {}
+    foreach end [find_timing_paths -from $port -to $clock -path_delay max -path_group [list {path delay}] \
+        -group_path_count 100 -endpoint_path_count 1] {
+      set register [get_cells -of_objects [get_property $end endpoint]]
+      set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"]
+      if {[llength $clock_pin] != 1} {
+        error "[get_full_name $port]: a bounded path ends at [get_full_name $register], which is no register"
+      }
+      lappend latency [get_property $clock_pin arrival_min_rise]
+    }
+    if {[llength $latency]} {
+      lappend crossings [format "input %s %s %.3f" [get_full_name $port] [get_property $clock name] \
+        [tcl::mathfunc::max {*}$latency]]
+    }
+  }
+}
+
+# Outputs: clock to output by the gap between the bounded arrival and the clocked one, which a
+# bound on the same paths without -ignore_clock_latency gives. The model's delay arcs hold no
+# derate, because the chip's derates scale them, so both arrivals are taken without one.
+foreach side {-early -late} {
+  set_timing_derate $side 1.0
+  set_timing_derate $side 1.0 -cell_delay [get_lib_cells *]
+}
+foreach port [all_outputs] {
+  foreach clock [all_clocks] {
+    set ends [find_timing_paths -from $clock -to $port -path_delay max -path_group [list {path delay}] \
+      -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} continue
+    set bounded [get_property [lindex $ends 0] arrival]
+    set_max_delay [get_property $clock period] -from $clock -to $port
+    set clocked [get_property [lindex [find_timing_paths -from $clock -to $port -path_delay max \
+      -group_path_count 1 -endpoint_path_count 1] 0] arrival]
+    lappend crossings [format "output %s %s %.3f" [get_full_name $port] [get_property $clock name] \
+      [expr {$bounded - $clocked}]]
+  }
+}
+
+set file [open $views/$name.crossings w]
+puts $file [join $crossings \n]
+close $file
+puts [exec python3 flow/view_crossing_arcs.py $views/$name.lib $views/$name.crossings]
+file delete $views/$name.crossings
+
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/upl_top.lef
 }
