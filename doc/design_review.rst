@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -138,7 +138,17 @@ The plan was reviewed against the requirements before design work began. Each fi
      - The trees behind the gates are built first, so the trees above them count the gates' delays, and one delay buffer keeps the top's registers at the lanes' latency. The deeper trees needed a placement density of 0.5 for detailed routing to close.
      - the clock report's skew lines and the flat timing script (``runs/make_signoff_3.rst``)
    * - G1
-     - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes (Supplies and power-down) say that a lane whose supply is off never gets a clock edge.
+     - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes said then that a lane whose supply is off never gets a clock edge.
      - low
      - No RTL change, because such an edge only drives the clock input of an unpowered lane, as ``clk_core`` did at every lane before the lane clocks were gated, and the lane is reset before use. The integration notes now state the rule from the first ``clk_core`` reset on, and the bound of three edges at power-on.
      - ``make lane-probes-sim``: the top bench with checks at the lanes' ports, from a four-state start and three random starts, counts the edges at every lane's ``clk_core`` pin at power-on (at most three) and after LANE_RST is set (none)
+   * - H1
+     - Found by reading the views as integration reads them: the top's timing views held the clock latency in the arcs of ``rst_core_n``, of ``hresetn`` towards ``clk_core`` and of ``hrdata`` from ``clk_core``, which the constraints bound by ``set_max_delay -ignore_clock_latency``. Against flat timing the inputs read 221 to 520 ps optimistic and the outputs 340 to 607 ps pessimistic, at 35 arcs in each corner.
+     - high
+     - The view generator moves those arcs by the latency, and stops if a bound in the constraints counts the latency. The integration notes tell the chip to bound these paths the same way.
+     - ``make views-check-liberty`` at SS, TT and FF
+   * - H2
+     - Found by feeding the top at its bumps: the IR-drop check had fed every M9 strap along its whole length, which left out the sideways spread from bumps 50 um apart. Fed under 16 um pads, VDDL dropped 3.10% and VSS 2.32% against the top's 1.8%.
+     - high
+     - M8 and M9 straps as wide and close as the rules allow (1.9 um, each net every 8.7 um), the feed points written from the layout under 25 um pads, and a check that they match it. VDDL then drops 1.79% and VSS 1.27%, estimates with a thin margin.
+     - the sign-off command's ``ir`` check with ``power.sources``, ``make bump-sources-check``, ``runs/ir_bumps_1.rst``

@@ -11,12 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDL
 
 # Rails on M1 and M2 in the top's rows, VDD and VSS straps on M7 that drop to the rails in the
 # channels, and all three rails on M8 and M9 over the whole die, with pins on M9.
+# M8 and M9 are as dense as the rules allow (1.9 um straps, 1.0 um apart for long edges), because
+# current from bumps 50 um apart spreads sideways on them to the lanes.
 define_pdn_grid -name top -voltage_domains CORE -pins $::env(PDN_PIN_LAYER)
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 12.0 -offset 1.0 -nets {VDD VDDL VSS}
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 12.0 -offset 1.0 -nets {VDD VDDL VSS}
+add_pdn_stripe -grid top -layer M8 -width 1.9 -pitch 8.7 -offset 1.0 -nets {VDD VDDL VSS}
+add_pdn_stripe -grid top -layer M9 -width 1.9 -pitch 8.7 -offset 1.0 -nets {VDD VDDL VSS}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}

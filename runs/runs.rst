@@ -262,3 +262,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``ir_bumps_1``
+     - lane ``272405be2588``, top ``870d38a8adae``
+     - the top fed at its bumps; M8 and M9 at 1.9 um, each net every 8.7 um; routed again and recorded
+     - +61.7 top (sign-off)
+     - 0
+     - +7.9 top (sign-off, FF)
+     - 0
+     - 0
+     - die 134,420 um2; static drop VDDL 1.79%, VSS 1.27%, VDD 0.59%

@@ -18,17 +18,17 @@ upl_lane,wire_length_um,181380
 upl_top,bench_correlators,12
 upl_top,bench_error_latency_cycles,5
 upl_top,bench_search_pairs_per_cycle,762.8
-upl_top,cell_area_um2,3370.82
+upl_top,cell_area_um2,3413.53
 upl_top,core_area_um2,131786
 upl_top,die_area_um2,134420
 upl_top,excepted_endpoints,7842
 upl_top,exceptions,15
-upl_top,hold_slack_ns,0.008151
+upl_top,hold_slack_ns,0.007918
 upl_top,max_delays_ns,29.6
 upl_top,period_ns,1
-upl_top,power_mw,178.267
+upl_top,power_mw,178.353
 upl_top,search_pairs_per_correlator,63.5667
-upl_top,setup_slack_ns,0.086782
+upl_top,setup_slack_ns,0.061658
 upl_top,synth_cells,14764
 upl_top,timed_endpoints,30610
-upl_top,wire_length_um,345680
+upl_top,wire_length_um,353965
