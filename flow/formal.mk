@@ -2,16 +2,15 @@
 
 SBY           ?= sby
 FORMAL_BUILD  ?= $(BUILD)/formal
-# The proofs of the inverted correlator clock and the tracker's last_step ended undecided (the
-# induction timed out), so they are no proof yet. They run with
-# make formal-survivors FORMAL_PROOFS="correlator_inverted_clock tracker_last_step".
-FORMAL_PROOFS ?= search_group_advance
+# the inverted correlator clock takes two proofs: the correlator against its mutant at the
+# search's read edges, and the search's read window, which the first one assumes
+FORMAL_PROOFS ?= search_group_advance correlator_read_window correlator_inverted_clock tracker_last_step
 
 .PHONY: formal-survivors
 
 # each proof must pass on its survivor and fail, with a counterexample, on a neighbouring
-# mutant that the benches kill. a neighbour's counterexample may come from the induction step,
-# which the solver reports as UNKNOWN, because its port difference lies thousands of cycles deep.
+# mutant that the benches kill. correlator_read_window proves a property of the search as it
+# stands, which it takes as its survivor.
 formal-survivors:
 	rm -rf $(FORMAL_BUILD)
 	mkdir -p $(FORMAL_BUILD)
@@ -24,6 +23,7 @@ formal-survivors:
 	  test $$rc -eq 0 || { echo "$$proof: the survivor was not proved equivalent"; exit 1; }; \
 	  $(SBY) -f $$proof.sby killed > $$proof.killed.log 2>&1; rc=$$?; \
 	  grep -E "summary: (Elapsed clock|engine_|  failed)|DONE" $$proof.killed.log; \
-	  test $$rc -ne 0 && grep -q "counterexample trace" $$proof.killed.log \
+	  test $$rc -ne 0 && grep -q "DONE (FAIL" $$proof.killed.log \
+	    && grep -q "counterexample trace" $$proof.killed.log \
 	    || { echo "$$proof: no counterexample for the killed neighbour"; exit 1; }; \
 	done

@@ -271,3 +271,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - die 134,420 um2; static drop VDDL 1.79%, VSS 1.27%, VDD 0.59%
+   * - ``formal_survivors_1``
+     - lane ``272405be2588``
+     - the two undecided mutant proofs decided: both mutants equivalent
+     -
+     -
+     -
+     -
+     -
+     -

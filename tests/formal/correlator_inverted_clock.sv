@@ -1,237 +1,192 @@
-`define SAME(name) (gold.name == mutant.name)
-
+// the mutant loads at the falling edge what the design loads at the next rising one, so the
+// two counts differ only where the design's count is about to change. the miter is cut to one
+// correlator, and the search's reads of its count are modelled by read.
 module correlator_inverted_clock (
-  input logic             rst_in,
-  input logic             start_in,
-  input logic             abort_in,
-  input logic [15:0]      lag_min_in,
-  input logic [15:0]      lag_max_in,
-  input logic [15:0]      threshold_in,
-  input logic             test_en_in,
-  input logic [3:0]       srch_gnt_in,
-  input logic [3:0]       rd_valid_in,
-  input logic [3:0][1:0]  rd_owner_in,
-  input logic [3:0][3:0]  rd_tag_in,
-  input logic [3:0][63:0] rd_data_in
+  input logic        enable_in,
+  input logic        test_en_in,
+  input logic        valid_in,
+  input logic        first_in,
+  input logic [63:0] reference_word_in,
+  input logic [63:0] lagged_word_in,
+  input logic        read_in
 );
 
-  localparam int N_CORR = 12;
-
   logic clk;
-  logic first;
+  logic first_step;
 
   formal_clock u_clock (
     .clk   (clk),
-    .first (first)
+    .first (first_step)
   );
 
-  // inputs change only at rising edges, as every one comes from a clk_core register of the lane
-  logic             rst;
-  logic             start;
-  logic             abort;
-  logic [15:0]      lag_min;
-  logic [15:0]      lag_max;
-  logic [15:0]      threshold;
-  logic             test_en;
-  logic [3:0]       srch_gnt;
-  logic [3:0]       rd_valid;
-  logic [3:0][1:0]  rd_owner;
-  logic [3:0][3:0]  rd_tag;
-  logic [3:0][63:0] rd_data;
+  // inputs change only at rising edges, as every one comes from a clk_core register of the
+  // search, and scan_en is held between edges
+  logic        enable;
+  logic        test_en;
+  logic        valid;
+  logic        first;
+  logic [63:0] reference_word;
+  logic [63:0] lagged_word;
+  logic        read;
 
   always_ff @(posedge clk) begin
-    rst       <= rst_in;
-    start     <= start_in;
-    abort     <= abort_in;
-    lag_min   <= lag_min_in;
-    lag_max   <= lag_max_in;
-    threshold <= threshold_in;
-    test_en   <= test_en_in;
-    srch_gnt  <= srch_gnt_in;
-    rd_valid  <= rd_valid_in;
-    rd_owner  <= rd_owner_in;
-    rd_tag    <= rd_tag_in;
-    rd_data   <= rd_data_in;
+    enable         <= enable_in;
+    test_en        <= test_en_in;
+    valid          <= valid_in;
+    first          <= first_in;
+    reference_word <= reference_word_in;
+    lagged_word    <= lagged_word_in;
+    read           <= read_in;
   end
 
   // design and mutant
-  logic [3:0]      gold_srch_req;
-  logic [3:0][7:0] gold_srch_row;
-  logic [3:0][3:0] gold_srch_tag;
-  logic            gold_done;
-  logic            gold_found;
-  logic [15:0]     gold_period;
-  logic [15:0]     gold_min_count;
-  logic [3:0]      mutant_srch_req;
-  logic [3:0][7:0] mutant_srch_row;
-  logic [3:0][3:0] mutant_srch_tag;
-  logic            mutant_done;
-  logic            mutant_found;
-  logic [15:0]     mutant_period;
-  logic [15:0]     mutant_min_count;
+  logic [15:0] gold_count;
+  logic [15:0] mutant_count;
 
-  upl_search #(
-    .N_CORR (N_CORR)
-  ) gold (
-    .clk       (clk),
-    .rst       (rst),
-    .start     (start),
-    .abort     (abort),
-    .lag_min   (lag_min),
-    .lag_max   (lag_max),
-    .threshold (threshold),
-    .test_en   (test_en),
-    .srch_req  (gold_srch_req),
-    .srch_row  (gold_srch_row),
-    .srch_tag  (gold_srch_tag),
-    .srch_gnt  (srch_gnt),
-    .rd_valid  (rd_valid),
-    .rd_owner  (rd_owner),
-    .rd_tag    (rd_tag),
-    .rd_data   (rd_data),
-    .done      (gold_done),
-    .found     (gold_found),
-    .period    (gold_period),
-    .min_count (gold_min_count)
+  upl_correlator gold (
+    .clk            (clk),
+    .enable         (enable),
+    .test_en        (test_en),
+    .valid          (valid),
+    .first          (first),
+    .reference_word (reference_word),
+    .lagged_word    (lagged_word),
+    .count          (gold_count)
   );
 
-  upl_search_mutant #(
-    .N_CORR (N_CORR)
-  ) mutant (
-    .clk       (clk),
-    .rst       (rst),
-    .start     (start),
-    .abort     (abort),
-    .lag_min   (lag_min),
-    .lag_max   (lag_max),
-    .threshold (threshold),
-    .test_en   (test_en),
-    .srch_req  (mutant_srch_req),
-    .srch_row  (mutant_srch_row),
-    .srch_tag  (mutant_srch_tag),
-    .srch_gnt  (srch_gnt),
-    .rd_valid  (rd_valid),
-    .rd_owner  (rd_owner),
-    .rd_tag    (rd_tag),
-    .rd_data   (rd_data),
-    .done      (mutant_done),
-    .found     (mutant_found),
-    .period    (mutant_period),
-    .min_count (mutant_min_count)
+  upl_correlator_mutant mutant (
+    .clk            (clk),
+    .enable         (enable),
+    .test_en        (test_en),
+    .valid          (valid),
+    .first          (first),
+    .reference_word (reference_word),
+    .lagged_word    (lagged_word),
+    .count          (mutant_count)
   );
 
-  // ports
-  logic ports_equal;
+  // history of the two edges before the next one
+  logic gate_open;
+  logic gate_open_1;
+  logic gate_open_2;
+  logic valid_1;
+  logic valid_2;
+  logic first_1;
+  logic first_2;
 
-  assign ports_equal = gold_srch_req == mutant_srch_req
-                    && gold_srch_row == mutant_srch_row
-                    && gold_srch_tag == mutant_srch_tag
-                    && gold_done == mutant_done
-                    && gold_found == mutant_found
-                    && gold_period == mutant_period
-                    && gold_min_count == mutant_min_count;
+  assign gate_open = enable | test_en;
 
-  // register correspondence, the strengthening that makes the proof inductive
-  logic [N_CORR-1:0] correlator_equal;
-
-  for (genvar k = 0; k < N_CORR; k++) begin : g_correlator
-    assign correlator_equal[k] = `SAME(g_correlator[k].u_correlator.part_count[0])
-                              && `SAME(g_correlator[k].u_correlator.part_count[1])
-                              && `SAME(g_correlator[k].u_correlator.part_count[2])
-                              && `SAME(g_correlator[k].u_correlator.part_count[3])
-                              && `SAME(g_correlator[k].u_correlator.part_valid)
-                              && `SAME(g_correlator[k].u_correlator.part_first)
-                              && `SAME(g_correlator[k].u_correlator.word_count)
-                              && `SAME(g_correlator[k].u_correlator.word_first)
-                              && `SAME(g_correlator[k].u_correlator.accumulator);
+  always_ff @(posedge clk) begin
+    gate_open_1 <= gate_open;
+    gate_open_2 <= gate_open_1;
+    valid_1     <= valid;
+    valid_2     <= valid_1;
+    first_1     <= first;
+    first_2     <= first_1;
   end
 
-  // correlator 9 of the mutant loads at the falling edge what the design loads at the next
-  // rising one, so the two agree while the clock is high. its clock gate latches the enable
-  // in the other phase, so only the other gates are compared.
-  logic [N_CORR-1:0] gate_equal;
-
-  for (genvar k = 0; k < N_CORR; k++) begin : g_gate
-    assign gate_equal[k] = `SAME(g_correlator[k].u_correlator.u_clock_gate.u_icg.enable_latch);
-  end
-
-  logic correlators_equal;
-
-  assign correlators_equal = correlator_equal[8:0] == '1 && correlator_equal[11:10] == '1
-                          && gate_equal[8:0] == '1 && gate_equal[11:10] == '1
-                          && (!clk || correlator_equal[9]);
-
-  logic control_equal;
-  logic stream_equal;
-  logic result_equal;
-  logic quiet;
-
-  assign control_equal = `SAME(state) && `SAME(lag_min_start) && `SAME(lag_max_start)
-                      && `SAME(threshold_start) && `SAME(srch_req) && `SAME(valid_delay)
-                      && `SAME(group_delay) && `SAME(shift) && `SAME(lead)
-                      && `SAME(u_clock_gate.u_icg.enable_latch);
-
-  assign stream_equal = `SAME(reference_capture) && `SAME(reference_delay[0])
-                     && `SAME(reference_delay[1]) && `SAME(reference_word) && `SAME(window)
-                     && `SAME(coarse) && `SAME(shifted) && `SAME(slot) && `SAME(lag_pointer)
-                     && `SAME(reference_index) && `SAME(read_lag) && `SAME(read_span)
-                     && `SAME(srch_row) && `SAME(srch_tag);
-
-  assign result_equal = `SAME(result_lag) && `SAME(result_span) && `SAME(result_more)
-                     && `SAME(unmasked) && `SAME(qualify) && `SAME(hit) && `SAME(hit_index)
-                     && `SAME(hit_count) && `SAME(result_select) && `SAME(result_ready)
-                     && `SAME(done) && `SAME(found) && `SAME(period) && `SAME(min_count);
-
-  // outside RUN and DRAIN no slot is in flight
-  assign quiet = gold.state == 2'd2 || gold.state == 2'd3
-              || gold.valid_delay == '0 && gold.group_delay == '0
-                 && !gold.result_select && !gold.result_ready;
-
-  // two bubble slots always separate the groups' words, so the counts hold still while they
-  // are read: in the cycle of group_end and the one after
-  logic [10:0] slot_valid;
-  logic        no_single_gap;
-  logic        counts_still;
-
-  assign slot_valid = {gold.valid_delay, gold.state == 2'd2 && gold.slot > 10'd1};
-
+  // the search reads a count only after two clocked edges, the earlier of which took no word.
+  // correlator_read_window proves this of upl_search.
   always_comb begin
-    no_single_gap = (gold.state != 2'd2 || gold.slot <= 10'd513)
-                 && (!slot_valid[1] || gold.slot == 10'd0 || gold.slot >= 10'd3);
-    for (int i = 1; i < 10; i++) begin
-      no_single_gap &= !(slot_valid[i+1] && !slot_valid[i] && slot_valid[i-1]);
+    if (!clk && read) begin
+      assume (gate_open_1 && gate_open_2 && !valid_2 && !first_2);
     end
   end
 
-  assign counts_still = (!(slot_valid[9] && !slot_valid[8])
-                         || !gold.g_correlator[9].u_correlator.part_valid
-                            && !gold.g_correlator[9].u_correlator.part_first)
-                     && (!(slot_valid[10] && !slot_valid[9])
-                         || !gold.g_correlator[9].u_correlator.part_valid
-                            && !gold.g_correlator[9].u_correlator.part_first
-                            && gold.g_correlator[9].u_correlator.word_count == 7'd0
-                            && !gold.g_correlator[9].u_correlator.word_first)
-                     && (!gold.result_select
-                         || gold.g_correlator[9].u_correlator.word_count == 7'd0
-                            && !gold.g_correlator[9].u_correlator.word_first);
+  // what the design loads at the next rising edge if its gate is open
+  function automatic logic [4:0] ones(input logic [15:0] bits);
+    logic [4:0] sum;
+    sum = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      sum = sum + 5'(bits[i]);
+    end
+    return sum;
+  endfunction
+
+  logic [63:0]       mismatch;
+  logic [3:0][4:0]   next_part_count;
+  logic [6:0]        next_word_count;
+  logic [15:0]       next_accumulator;
+
+  assign mismatch = reference_word ^ lagged_word;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      next_part_count[i] = ones(mismatch[16*i +: 16]);
+    end
+  end
+
+  assign next_word_count  = gold.part_valid
+                          ? 7'(gold.part_count[0]) + 7'(gold.part_count[1])
+                            + 7'(gold.part_count[2]) + 7'(gold.part_count[3])
+                          : 7'd0;
+  assign next_accumulator = gold.word_first
+                          ? 16'(gold.word_count)
+                          : gold.accumulator + 16'(gold.word_count);
+
+  // the mutant equals the design in the high phase, and after an open gate's falling edge it
+  // holds the design's next state
+  logic [3:0] part_equal;
+  logic [3:0] part_ahead;
+  logic       equal;
+  logic       ahead;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      part_equal[i] = mutant.part_count[i] == gold.part_count[i];
+      part_ahead[i] = mutant.part_count[i] == next_part_count[i];
+    end
+  end
+
+  assign equal = part_equal == 4'hf
+              && mutant.part_valid == gold.part_valid
+              && mutant.part_first == gold.part_first
+              && mutant.word_count == gold.word_count
+              && mutant.word_first == gold.word_first
+              && mutant.accumulator == gold.accumulator;
+
+  assign ahead = part_ahead == 4'hf
+              && mutant.part_valid == valid
+              && mutant.part_first == first
+              && mutant.word_count == next_word_count
+              && mutant.word_first == gold.part_first
+              && mutant.accumulator == next_accumulator;
+
+  logic gates_follow;
+  logic copies_related;
+  logic history_follows;
+
+  assign gates_follow = mutant.u_clock_gate.u_icg.enable_latch == gate_open
+                     && gold.u_clock_gate.u_icg.enable_latch == (clk ? gate_open_1 : gate_open);
+
+  assign copies_related = clk || !gate_open ? equal : ahead;
+
+  // the design's pipeline against the history of its inputs
+  assign history_follows = (!gate_open_1 || gold.part_valid == valid_1 && gold.part_first == first_1)
+                        && (!gate_open_1 || !gate_open_2
+                            || gold.word_first == first_2 && (valid_2 || gold.word_count == 7'd0));
 
   logic invariant;
 
-  assign invariant = ports_equal
-                          && control_equal
-                          && stream_equal
-                          && result_equal
-                          && correlators_equal
-                          && quiet
-                          && no_single_gap
-                          && counts_still;
+  assign invariant = gates_follow && copies_related && history_follows;
 
-  // the copies start in one state that meets the invariant, as after a reset
+  // the copies start in one state with the gate closed, as the search is in IDLE after a
+  // reset. the model starts in the high phase.
   always_comb begin
-    if (first) begin
+    if (first_step) begin
+      assume (clk);
+      assume (!gate_open_1 && !gate_open_2);
       assume (invariant);
     end
-    equivalent: assert (invariant);
+  end
+
+  // the count that the search samples at a read edge, and the relation that makes the proof
+  // inductive
+  always_comb begin
+    if (!clk && read) begin
+      equivalent: assert (gold_count == mutant_count);
+    end
+    related: assert (invariant);
   end
 
 endmodule

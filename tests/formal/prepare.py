@@ -4,8 +4,10 @@
 usage: prepare.py RTL_DIR OUT_DIR
 
 Every copy drops the RTL's concurrent assertions, which Yosys's SystemVerilog reader cannot
-elaborate. A mutant copy renames its module and applies one edit, which must match exactly once
-in the current RTL, so that the proofs fail to build rather than prove a stale mutant.
+elaborate. A mutant copy renames its module and applies its edits, each of which must match
+exactly once in the current RTL, so that the proofs fail to build rather than prove a stale
+mutant. A copy without edits carries the current RTL under the mutant's name, for the proofs
+that check one copy of a module.
 """
 
 import re
@@ -33,27 +35,22 @@ MUTANTS = {
         ("      slot            <= slot + 10'd1;",
          "      slot            <= (slot + 10'd1) | 10'h100;"),
     ]),
-    # clk inverted at the clock gate of correlator 9
-    "correlator_inverted_clock": ("upl_search.sv", "upl_search", [
-        ("    upl_correlator u_correlator (",
-         "    upl_correlator_mutant #(.INVERT_CLOCK(k == 9)) u_correlator ("),
-    ]),
-    "correlator_inverted_clock_cell": ("upl_correlator.sv", "upl_correlator", [
-        ("module upl_correlator_mutant (",
-         "module upl_correlator_mutant #(\n  parameter bit INVERT_CLOCK = 1'b0\n) ("),
+    # clk inverted at the clock gate of a correlator (correlator 9 in the draw)
+    "correlator_inverted_clock": ("upl_correlator.sv", "upl_correlator", [
         ("    .clk         (clk),",
-         "    .clk         (INVERT_CLOCK ? ~clk : clk),"),
+         "    .clk         (~clk),"),
     ]),
-    # bench-killed neighbour: enable stuck at 0 at the clock gate of correlator 10
-    "correlator_stopped_clock": ("upl_search.sv", "upl_search", [
-        ("    upl_correlator u_correlator (",
-         "    upl_correlator_mutant #(.STOP_CLOCK(k == 10)) u_correlator ("),
-    ]),
-    "correlator_stopped_clock_cell": ("upl_correlator.sv", "upl_correlator", [
-        ("module upl_correlator_mutant (",
-         "module upl_correlator_mutant #(\n  parameter bit STOP_CLOCK = 1'b0\n) ("),
+    # bench-killed neighbour: enable stuck at 0 at the clock gate of a correlator (correlator 10)
+    "correlator_stopped_clock": ("upl_correlator.sv", "upl_correlator", [
         ("    .enable      (enable),",
-         "    .enable      (STOP_CLOCK ? 1'b0 : enable),"),
+         "    .enable      (1'b0),"),
+    ]),
+    # the search as it stands, under the mutant copy's name, for proofs of one copy
+    "search_unchanged": ("upl_search.sv", "upl_search", []),
+    # bench-killed neighbour: a single bubble slot between groups, 'slot > 10'd1' as 'slot > 10'd0'
+    "search_single_bubble": ("upl_search.sv", "upl_search", [
+        ("(state == RUN) & (slot > 10'd1)}",
+         "(state == RUN) & (slot > 10'd0)}"),
     ]),
     # 'rst || abort' stuck at 0 as the reset condition of last_step alone
     "tracker_last_step": ("upl_tracker.sv", "upl_tracker", [

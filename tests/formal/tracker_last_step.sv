@@ -201,6 +201,7 @@ module tracker_last_step (
       assume (invariant);
     end
     equivalent: assert (invariant);
+    ports: assert (ports_equal);
   end
 
 endmodule
