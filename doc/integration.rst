@@ -1,21 +1,24 @@
 Integration notes
 =================
 
-``upl_top`` is delivered as a hardened block of 1,109.4 x 122.9 um with its own power grid up to M9.
-Chip integration places it whole, joins its supplies at M9 and times it by its Liberty views. The
-eight lanes inside it are one hardened partition, ``upl_lane``, whose views are delivered too, for
-flat timing and for debug. The ports, registers and their timing are specified in the interface
-document (Interface, Top-level ports).
+``upl_top`` is delivered as a hardened block of 1,099.0 x 122.3 um with its own power grid up to M9.
+Chip integration places it whole between the SerDes row (south) and the pattern block (north), joins
+its supplies at M9 under the bumps and times it by its Liberty views. The eight lanes inside it are one
+hardened partition, ``upl_lane`` (125.9 x 105.3 um), whose views are delivered too, for flat timing and
+for debug. The ports and registers are specified in the interface document (Interface), and the
+function, structure and budgets in the specification (Aspidiske-UPL specification). Each statement
+below names the check that backs it, and the section Checks lists them.
 
 Views
 -----
 
-``make views`` writes both sets of views from the final layouts, into ``build/views/upl_top`` and
-``build/views/upl_lane``. Each folder holds a ``MANIFEST.txt`` with the size and SHA-256 of every view
-and the commit it was written from.
+``make views`` writes both sets of views from the final layouts into ``build/views/upl_top`` and
+``build/views/upl_lane``. Each folder holds a ``MANIFEST.txt`` that gives every view's size and
+SHA-256, the make step and script that wrote it, and the commit.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 40 36
 
    * - view
      - top
@@ -29,105 +32,142 @@ and the commit it was written from.
    * - timing views
      - ``upl_top_ss.lib``, ``upl_top_tt.lib``, ``upl_top_ff.lib``
      - ``upl_lane_ss.lib``, ``upl_lane_tt.lib``, ``upl_lane_ff.lib``
-   * - netlist and parasitics
-     - ``upl_top.v``, ``upl_top.spef``
-     - ``upl_lane.v``, ``upl_lane.spef``
+   * - functional netlist
+     - ``upl_top.v`` (the lanes as ``upl_lane`` instances)
+     - ``upl_lane.v``
+   * - LVS netlist, with fill, decap, taps and supply pins
+     - ``upl_top_lvs.v``
+     - ``upl_lane_lvs.v``
+   * - parasitics
+     - ``upl_top_ss.spef``, ``upl_top_tt.spef``, ``upl_top_ff.spef``
+     - ``upl_lane_ss.spef``, ``upl_lane_tt.spef``, ``upl_lane_ff.spef``
    * - constraints, resolved against the clock tree
      - ``upl_top_func.sdc``, ``upl_top_learner_off.sdc``, ``upl_top_shift.sdc``
      - ``upl_lane_func.sdc``, ``upl_lane_shift.sdc``
    * - power intent
      - ``upl_top.upf``
      - ``upl_lane.upf``
+   * - static IR drop
+     - ``ir/VDD.png``, ``ir/VDDL.png``, ``ir/VSS.png``, ``ir/summary.txt``
+     - ``ir/VDDL.png``, ``ir/VSS.png``, ``ir/summary.txt``
 
-Each timing view is written in a session that loads only its own corner, because with several
-corners loaded the fast view would get the slow clock-to-output delays and hide hold misses above it.
-The views are written from the functional constraints without ``set_driving_cell``, so the driver of
-the clock port is not counted into every arc. They model ``func`` mode. The SRAMs have a typical view
-only, which serves every corner with 10% derate, so every arc through an SRAM is an estimate.
+Each timing view is written in a session that loads only its own corner, because with several corners
+loaded the fast view would get the slow clock-to-output delays and hide hold misses above it. The views
+are written from the ``func`` constraints without ``set_driving_cell``, so the driver of the clock port
+is not counted into every arc. They model ``func`` mode and hold the block's clock latency. The kit's
+extraction rules hold one RC corner, so the three SPEF files of a level are one extraction, as are the
+sign-off command's own. The DEF and GDS are the files that the sign-off command judged at each level.
 
-The GDS holds the SRAMs as empty cells, because the kit ships no layout for them. The foundry's
-views of the memories must be merged at the chip level.
+The GDS holds the SRAMs as empty cells, because the kit ships no layout for them. The foundry's views
+of the memories must be merged at the chip level.
 
-Supplies and power-down
------------------------
+The arcs of ``rst_core_n``, of ``hresetn`` towards ``clk_core`` and of ``hrdata`` launched by
+``clk_core`` hold no clock latency, because the block's constraints bound these paths by
+``set_max_delay -ignore_clock_latency``. The chip must bound them in the same way.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+Each view is read as integration reads it, by a check that ``make signoff`` runs after ``make views``.
+
+``make views-check-lef`` reads each abstract against the port tables of the interface document
+(Interface, Top-level ports and Lane partition ports). Every port bit named there must be a pin with
+the same direction and bus width on the side and layer that the table gives, and no other signal pin
+may exist. The obstruction must cover the whole outline on every routed layer, and every signal pin
+must touch its edge on a layer that runs across that edge, so that the router reaches it from outside.
+The supply pins (VDDL and VSS on M6 in the lane, VDD, VDDL and VSS on M9 at the top) must be USE POWER
+or GROUND with no obstruction above them. The lane has 238 signal pins (173 north, 65 south) and the
+top 656 (136 north, 520 south), all on M5.
+
+``make views-check-sdc`` reads each mode's constraints into the timer against the final netlist of its
+level, one session a mode, with the kit's slow Liberty views and, at the top, the lane's abstract and
+slow timing view. Every warning of the reader fails the check, in particular one for a port, pin,
+instance, net, clock or library cell that matches nothing, and each command is evaluated again with
+its queries counted, so that an empty query fails with its line. No endpoint may be unconstrained
+apart from an input that no cell reads (``htrans[0]``) and the first stages of the two ``rst_core_n``
+synchronizers, which the constraints bound by ``set_max_delay`` alone.
+
+``make views-check-upf`` reads each level's power intent against its netlist and prints every power
+domain with its supplies and elements. Every supply pin must feed a domain, and every cell that takes
+a lane output must be a clamp named by an isolation strategy, stand in the domain of the strategy's
+isolation supply and take its enable from the driver of the pin that the strategy names, traced back
+through the buffers and inverters that the layout added. The top has PD_TOP on VDD and VSS and PD_LANE
+on VDDL and VSS, and its eight strategies name 80 clamps each, all 640 in PD_TOP. That the clamps
+stand in VDD rows is checked on the layout by ``make clamp-check``.
+
+``make views-check-liberty`` compares the top's Liberty views with flat timing at the top's ports, at
+SS, TT and FF in ``func``. One session times the view in a wrapper under the ``func`` constraints,
+another times the final netlists with every lane's parasitics, and the worst path of each relation
+is compared: setup and hold at each input for each capturing clock edge, the latest and earliest
+clock-to-output arrival at each output, and the two paths from ``hwdata`` to ``hreadyout`` and
+``hresp``. A relation fails when the two differ by more than 10 ps either way (1% of the ``clk_core``
+period), because the view's tables are read at the driving cell's slew and at the output load between
+their index points, and the scan inputs that enter lane 0's chains take their arcs from the lane's
+own view. A relation timed in one session only also fails.
+
+Each of these checks has a bad input on which it is seen to fail: an abstract with a pin on the wrong
+edge and a routed layer left out of the obstruction, constraints with a misspelt port and with one
+output's delays removed, power intent without one lane's strategy and without PD_LANE, and a timing
+view with one setup arc scaled by 1.1 and one output's arcs removed (``make views-check-*-bad``).
+The figures of the last run are in the README.
+
+Ports and budgets
+-----------------
+
+Every budget counts from the mean clock arrival at the block's own registers (Aspidiske-UPL
+specification, Budgets). Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs load 4 fF in every
+mode. Pin sides and layers are given in the interface document's port tables.
 
 .. list-table::
    :header-rows: 1
+   :widths: 34 16 20 30
 
-   * - net
-     - feeds
-     - bumps
-   * - VDD, 0.7 V, always on
-     - the top's rows: register slave, counters, power control, clamps
-     - the row over the north channel only
-   * - VDDL, 0.7 V, switched by the board
-     - the eight lanes
-     - over the lanes only
-   * - VSS
-     - all
-     - throughout
+   * - ports
+     - clock
+     - ``func``, ``learner_off``
+     - ``shift``
+   * - ``gb_valid``, ``gb_data``
+     - ``clk_core``
+     - 350 ps in
+     - 350 ps in
+   * - ``pb_lock``, ``pb_err_valid``, ``pb_err``
+     - ``clk_core``
+     - 550 ps out
+     - 550 ps out
+   * - AHB-Lite inputs and ``hresetn``
+     - ``hclk``
+     - 1.8 ns in
+     - 350 ps in
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - ``hclk``
+     - 1.8 ns out
+     - 550 ps out
+   * - ``scan_in``, ``scan_out``
+     - both
+     - 500 ps in and out
+     - 350 ps in, 550 ps out
+   * - ``rst_core_n``
+     - none
+     - asynchronous, synchronized inside
+     - asynchronous
 
-The bumps stand on a 50 um grid. M8 and M9 carry all three nets over the whole die, and the block's
-supply pins are its M9 straps. The static IR drop in the block was 1.09% on VDDL and 0.74% on VDD at
-the workload's power (``runs/make_signoff_3.rst``). Both figures are estimates, because the SRAMs'
-power is assumed, and the chip's own drop comes on top.
-
-VDDL may be switched off only after the clamps are active and the lane clocks have stopped. The
-power-down and power-up sequences are as follows, with cycles counted in ``clk_core`` from the cycle
-in which the top first sees the POWER write through its two-flop synchronizers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 42 50
-
-   * - step
-     - software
-     - top
-   * - 1
-     - writes POWER with CLAMP_EN = 1 and LANE_RST = 1
-     - stops every lane clock after one more edge, and holds the clamps active from the second cycle
-   * - 2
-     - reads STATUS until CLAMP_ACTIVE = 1, then has VDDL turned off
-     - keeps the lane clocks stopped and the clamps active, and the counters keep their values
-   * - 3
-     - has VDDL turned on, then writes POWER = 0
-     - starts the lane clocks on the second edge, with the lanes in reset
-   * - 4
-     - waits for READY
-     - releases the lane reset after 64 lane clock edges, then, 4 cycles later, the clamps, and sets READY when the settings are loaded
-
-Once the first ``clk_core`` reset has acted, a lane whose supply is off gets no clock edge, and the
-lanes come out of power-up through a synchronous reset of 64 clock edges. At chip power-on the lane
-clock enables start in an unknown state, so each lane can get up to three ``clk_core`` edges before the
-synchronized ``rst_core_n`` clears them. The chip must therefore hold ``rst_core_n`` low from power-on
-while ``clk_core`` runs. Such an edge reaches only the clock input of an unpowered lane, and the lane is
-reset before it is used. While the clamps are active every lane output is held at 0, and
-no top output or counter depends on VDDL. Every lane output passes its clamp directly, and every
-clamp stands in a VDD row (``make clamp-check``).
-
-The power-down and power-up sequence is simulated twice. ``make power-down-sim`` runs it on the RTL in
-Icarus, and ``make power-down-netlist-sim`` runs it on the routed top's netlist with the kit's cell
-functions, each lane modelled by its RTL behind a wrapper that drives every lane output unknown while
-VDDL is off and returns the lane with every register and SRAM word unknown, so that only the top's
-lane reset brings it back. The netlist run checks patterns on all eight lanes, powers them down with
-gearbox traffic and register reads running for 3,000 ``clk_core`` cycles with VDDL off, and powers
-them up again, releasing LANE_RST first and CLAMP_EN after READY. It fails on any unknown top output
-in any cycle after reset and on any change of the counter snapshots across the off time. A copy of
-the netlist in which one clamp (lane 2's ``res_valid``) is bypassed makes ``pb_err_valid[2]`` unknown
-one cycle after VDDL is turned off, and the run fails (``make power-down-netlist-sim-bad``). The counter
-check has not been seen failing on a bad input, because that run stops at the unknown output first.
+Setup and hold are met at SS and FF in every mode with these budgets (sign-off command, checks
+``slack`` and ``sdc``, at both levels), and the same holds for the two levels timed flat (``make
+flat-timing``).
 
 Clocks and modes
 ----------------
 
 ``clk_core`` (1.0 ns) and ``hclk`` (4.0 ns) are asynchronous to each other. Every path between them
-passes a synchronizer or a handshake listed in the specification's crossing table. The port budgets
-count from the mean clock arrival at the block's own registers: gearbox inputs 350 ps, pattern-block
-outputs 550 ps, AHB-Lite 1.8 ns in and out. The Liberty views hold the block's clock latency, so the
-chip's clock tree needs no allowance of its own for it.
+passes a synchronizer or a handshake listed in the specification's crossing table (sign-off command,
+check ``crossings``). Setup uncertainty is 30 ps and hold uncertainty 8 ps. ``clk_core`` enters at the
+north centre and reaches each lane's clock pin through an equal-length trunk and the lane's own clock
+gate. The Liberty views hold the block's clock latency, so the chip's clock tree needs no allowance
+of its own for it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 30 54
 
    * - mode
      - constraints
@@ -142,21 +182,192 @@ chip's clock tree needs no allowance of its own for it.
      - ``upl_top_shift.sdc``, both clocks at 10 ns
      - ``scan_en`` = 1, ``test_mode`` = 1
 
+No capture mode has constraints of its own. Capture runs with ``test_mode`` = 1 and ``scan_en`` = 0
+at the shift clock. Its paths are the functional ones with the clamps transparent and the lane clocks
+running, and they are timed at 1.0 ns in ``func``. This rests on the netlist's structure and was not timed
+as a mode of its own.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - net
+     - feeds
+     - bumps
+   * - VDD, 0.7 V, always on
+     - the top's rows: register slave, counters, power control, clamps
+     - the row over the north channel only
+   * - VDDL, 0.7 V, switched by the board
+     - the eight lanes
+     - over the lanes only
+   * - VSS
+     - all
+     - throughout
+
+The bumps stand on a 50 um grid in three rows, one over the north channel and two over the lanes. M8
+and M9 carry all three nets over the whole die, and the block's supply pins are its M9 straps, which
+run north to south, 1.9 um wide, each net every 8.7 um. The static IR-drop check feeds each net only at
+its bumps, each taken as a 25 um pad (half the pitch) joined to the straps of its net under it
+(``scripts/bump_sources.py``). The drop figures are in the README and in ``ir/summary.txt`` of the
+views. They are estimates, because they rest on the assumed SRAM power, and the chip's own drop up to
+the bumps comes on top.
+
+Power-down and power-up
+-----------------------
+
+VDDL may be switched off only after the clamps are active and the lane clocks have stopped. The
+registers are POWER (0x008: CLAMP_EN in bit 0, LANE_RST in bit 1) and STATUS (0x00C: CLAMP_ACTIVE in bit
+2, READY[7:0] in bits 15 to 8), described in the interface document (Interface, Power control). Cycles
+count in ``clk_core`` from the cycle in which the top first sees the POWER write through its two-flop
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - step
+     - software
+     - top
+   * - 1
+     - writes POWER = 0x3 (CLAMP_EN = 1, LANE_RST = 1)
+     - stops every lane clock after one more edge, and holds the clamps active from the second cycle
+   * - 2
+     - reads STATUS until CLAMP_ACTIVE = 1, then has VDDL turned off
+     - keeps the lane clocks stopped and the clamps active, and the counters keep their values
+   * - 3
+     - has VDDL turned on and waits until it is stable, then writes POWER = 0
+     - starts the lane clocks on the second edge, with the lanes in reset
+   * - 4
+     - reads STATUS until READY = 0xFF
+     - releases the lane reset after 64 lane clock edges, then, 4 cycles later, the clamps, and sets READY when the settings are loaded
+
+After reset, POWER reads 0x3, so the lanes start powered down in this sense, and step 3 brings them up.
+Once the first ``clk_core`` reset has acted, a lane whose supply is off gets no clock edge, and the
+lanes come out of power-up through a synchronous reset of 64 clock edges. At chip power-on the lane
+clock enables start in an unknown state, so each lane can get up to three ``clk_core`` edges before the
+synchronized ``rst_core_n`` clears them (review finding G1). The chip must therefore hold ``rst_core_n``
+low from power-on while ``clk_core`` runs. Such an edge reaches only the clock input of an unpowered
+lane, and the lane is reset before it is used.
+
+Clamps
+------
+
+Every lane output passes a clamp, a kit AND2 gate in a VDD row next to the lane's output pin, 80 for
+each lane and 640 in all. While the clamps are active every lane output is held at 0, so ``pb_lock``,
+``pb_err_valid`` and ``pb_err`` of that lane read 0 and its status registers read 0. No top output or
+counter depends on VDDL while CLAMP_ACTIVE = 1. In test mode the clamps are transparent, so the scan
+chains pass them.
+
+Resets
+------
+
+Every register is reset synchronously, because the kit's scan flip-flops have no asynchronous reset.
+Both reset inputs are synchronized inside the block, so they may be asserted and released at any time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``hresetn``
+     - 4 ``hclk`` cycles
+     - resets the AHB-Lite slave and every ``hclk`` register, POWER to 0x3, so the lanes stop and are reset again when LANE_RST is cleared
+   * - ``rst_core_n``
+     - 16 ``clk_core`` cycles and 4 ``hclk`` cycles, whichever is longer
+     - resets every ``clk_core`` register of the top, counters included, stops the lane clocks and sets CORE_RESET; setting, PRELOAD, SNAPSHOT and command writes end in ERROR while it lasts
+   * - lane reset
+     - 64 lane clock edges, made inside
+     - resets a whole lane after LANE_RST is cleared
+
+A reset shorter than its minimum length is not supported. After a reset of either clock domain every
+settings group is loaded again before READY rises.
+
 Scan
 ----
 
-The block has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with ``scan_en`` and
-``test_mode``. Chains 0 to 7 are ``clk_core`` chains. Chain k enters over lane 0, runs through chain
-k of every lane from west to east and ends in the top's own ``clk_core`` registers, 6,243 to 6,251
-flip-flops in all. Chains 8 and 9 hold the ``hclk`` registers (683 and 664). The scan flip-flops
-have an inverting output, so a chain's data inverts at every register. ``test_mode`` makes the
-clamps transparent, so the chains pass the lanes' clamps. The shift was simulated through every chain
-of the routed block with every functional clock-gate enable at 0 (``make scan-shift-sim-top``).
+The block has ten mux-D scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``. The scan flip-flops have
+an inverting output, so a chain's data inverts at every register.
 
-Checks behind the views
------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
 
-``make signoff`` rebuilds both levels from a clean checkout and runs the sign-off command at each
-level and the project's own checks. Its last run is recorded in ``runs/``. The sign-off command ran
-its DRC deck on a sample of windows (289 of 1,443 at the top), and judges no marker in the rules that
-the stock cells break too.
+   * - chains
+     - clock
+     - flip-flops
+   * - 0 to 7
+     - ``clk_core``
+     - chain k of every lane in turn, from lane 0 to lane 7 (732 or 733 each), then 389 or 390 of the top's own registers, 6,246 to 6,254 in all
+   * - 8, 9
+     - ``hclk``
+     - 663 and 684 of the top's registers
+
+For a test, ``test_mode`` is held at 1 throughout. It starts every lane clock and makes the clamps
+transparent. ``scan_en`` = 1 shifts and opens every register clock gate, and ``scan_en`` = 0 captures,
+with the register clock gates on their functional enables. Both clocks shift in phase at up to
+100 MHz, because every chain holds registers of one clock only. Every reset acts through the data
+path of its registers, so neither reset input disturbs the shift. VDDL must be on for any test that
+passes the lanes.
+
+Estimates
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - figure
+     - why it is an estimate
+   * - every timing arc through an SRAM
+     - the SRAMs have a typical timing view only, which serves every corner with 10% derate
+   * - static IR drop of VDDL and VSS, and power
+     - each SRAM is taken to draw 3 mW (2.8 mW from its Liberty and 0.2 mW added), since no power view of the memories exists; the drop also rests on the assumed bump pads
+   * - power in ``func`` and ``learner_off``
+     - activity from a zero-delay simulation of the named bench test, so glitches are left out
+
+Checks
+------
+
+``make signoff`` rebuilds both levels from a clean checkout, runs the sign-off command at each level,
+writes the views and runs the project's own checks. Each own check has a bad input on which it is seen
+to fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - statement
+     - check
+   * - timing in every mode at SS and FF, port budgets, clock skew at port registers
+     - sign-off command: ``slack``, ``sdc``, ``clocks``, ``corners``; ``make flat-timing``
+   * - crossings between ``clk_core`` and ``hclk``, and the reset synchronizers
+     - sign-off command: ``crossings``
+   * - layout, DRC on a sample of windows, LVS of pins and ports
+     - sign-off command: ``placement``, ``routing``, ``drc``, ``lvs``, ``grid``
+   * - static IR drop at the bumps
+     - sign-off command: ``ir``; ``make ir-maps``
+   * - power-down and power-up sequence, counters kept, no unknown top output
+     - ``make power-down-sim`` (RTL), ``make power-down-netlist-sim`` (routed top's netlist)
+   * - no lane clock edge while LANE_RST is set, 64 clocked cycles of lane reset
+     - ``make lane-probes-sim``
+   * - clamps on every lane output, in VDD rows
+     - ``make clamp-check``
+   * - no unknown control output after the resets at their minimum lengths
+     - ``make reset-x-sim``
+   * - scan chains, lengths and inversion, shift with every functional clock-gate enable at 0
+     - ``make scan-shift-sim``, ``make scan-shift-sim-top``
+   * - power intent against the netlists
+     - ``make upf-check``
+   * - abstracts against the port tables
+     - ``make views-check-lef``
+   * - constraints against the final netlists
+     - ``make views-check-sdc``
+   * - power intent of the views
+     - ``make views-check-upf``
+   * - the top's Liberty views against flat timing
+     - ``make views-check-liberty``

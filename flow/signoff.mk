@@ -4,23 +4,29 @@
 
 SIGNOFF        ?= signoff
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_FLAGS  ?=
 SIGNOFF_BUILD   = $(BUILD)/make_signoff
 
-# the top's layout and every check on it take the routed lane's views
-SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top views picture-lane-routed picture-top-routed \
+# the top's layout and every check on it take the routed lane's views; the hand-off views take the
+# IR-drop maps of both sign-off runs
+SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top ir-maps views picture-lane-routed picture-top-routed \
   floorplan-check floorplan-check-top upf-check power-down-sim power-down-netlist-sim lane-probes-sim reset-x-sim \
-  scan-shift-sim \
-  scan-shift-sim-top flat-timing clamp-check clock-report ir-maps formal-survivors \
+  scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report formal-survivors \
+  views-check-lef views-check-sdc views-check-upf views-check-liberty bump-sources-check \
   floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad lane-probes-sim-bad \
   reset-x-sim-bad scan-shift-sim-bad scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad \
-  ir-maps-bad
+  ir-maps-bad views-check-lef-bad views-check-sdc-bad views-check-upf-bad views-check-liberty-bad bump-sources-check-bad
 
-.PHONY: signoff layout-lane layout-top signoff-lane signoff-top
+.PHONY: signoff release layout-lane layout-top signoff-lane signoff-top
+
+# a release is make signoff with the sign-off command's release bars at both levels
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_BUILD)/summary.txt
-	@echo "make signoff at $$(git rev-parse --short=12 HEAD 2>/dev/null || echo 'no checkout')" > $(SIGNOFF_BUILD)/summary.txt
+	@echo "make signoff $(SIGNOFF_FLAGS) at $$(git rev-parse --short=12 HEAD 2>/dev/null || echo 'no checkout')" > $(SIGNOFF_BUILD)/summary.txt
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step LANE_VIEW_SOURCE=route > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
@@ -40,7 +46,7 @@ layout-top:
 
 # the top's check 'levels' reads the lane's run from the command's own folder, so neither run is moved
 signoff-lane: layout-lane
-	$(SIGNOFF) run signoff/upl_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/upl_lane.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
 
 signoff-top: layout-top
-	$(SIGNOFF) run signoff/upl_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/upl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS)
