@@ -4,7 +4,8 @@ drc_seeds_1
 The sign-off command's DRC check runs the kit's deck on a sample of windows of the GDS, and
 ``--seed`` draws other windows. The final lane of ``df74e52`` (the layout that ``make signoff``
 rebuilt, ``runs/make_signoff_3.rst``) was checked with two more seeds, each a run of
-``signoff run signoff/upl_lane.toml --only drc --seed N`` with its own ``--out``.
+``signoff run signoff/upl_lane.toml --only drc --seed N`` with its own ``--out``, and so was the final
+top of ``a77ab81``.
 
 .. list-table::
    :header-rows: 1
@@ -30,17 +31,25 @@ rebuilt, ``runs/make_signoff_3.rst``) was checked with two more seeds, each a ru
      - PASS, 0 violations
      - 12,276 in 10 rules
    * - top
-     - default (in ``make signoff``)
-     - see ``runs/make_signoff_3.rst``
-     - see ``runs/make_signoff_3.rst``
-     -
+     - default (the ``--record`` run of ``runs/ir_bumps_1.rst``)
+     - 286 of 1,430
+     - PASS, 0 violations
+     - 245,405 in 15 rules
    * - top
-     - 2 and 3
-     - not run
-     - not run
-     -
+     - 2
+     - 286 of 1,430
+     - PASS, 0 violations
+     - 251,487 in 15 rules
+   * - top
+     - 3
+     - 286 of 1,430
+     - PASS, 0 violations
+     - 248,695 in 15 rules
 
-The three lane draws checked up to 108 of the lane's 143 windows; which windows two draws share was
-not worked out. No marker of a judged rule was found, so nothing needed a fix. The top's two extra
-draws were started on the final top and stopped unfinished, because each takes about 35 minutes and
-they slowed the clean ``make signoff`` that had to end the session; they remain to be run.
+The three lane draws checked up to 108 of the lane's 143 windows, and the three top draws up to 858 of
+the die's 1,430; which windows two draws share was not worked out. The top's draws ran on its final
+layout with the denser M8 and M9 straps (``runs/ir_bumps_1.rst``), whose DEF the clean release run
+rebuilt byte for byte. No marker of a judged rule was found, so nothing needed a fix. Most of the
+unjudged markers at the top are V7.M8.AUX.2 (a V7 cut narrower than the M8 strap across it), a rule
+that the sign-off command counts among those that stock blocks break; no M8 or M9 spacing marker was
+reported.

@@ -246,12 +246,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - top's own 21,833 cells, 3,370.8 um2
    * - ``drc_seeds_1``
      - lane ``272405be2588``
-     - DRC of the final lane with seeds 2 and 3 (the top's not run)
+     - DRC of the final lane (``df74e52``) and the final top (``a77ab81``) with seeds 2 and 3
      -
      -
      -
      -
-     - 0 in three draws
+     - 0 in three draws at each level
      -
    * - ``make_signoff_3``
      - lane ``272405be2588``, top ``870d38a8adae``
