@@ -280,3 +280,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      -
      -
      -
+   * - ``make_signoff_4``
+     - lane ``272405be2588``, top ``870d38a8adae``
+     - ``make release`` from a clean checkout of ``d5b33c9`` (release 1.0), SIGNOFF PASS in release mode at both levels, 0 of 44 steps failed
+     - +49.8 lane, +61.7 top (sign-off)
+     - 0
+     - +12.2 lane, +7.9 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
