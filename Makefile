@@ -27,5 +27,7 @@ help:
 -include flow/views.mk
 -include flow/views_checks.mk
 -include flow/views_liberty.mk
+-include flow/eco.mk
+-include flow/eco_sims.mk
 -include flow/signoff.mk
 -include tb/bench.mk

@@ -42,8 +42,12 @@ views-lane:
 	@$(call view_ir,upl_lane,$(LANE_HANDOFF),$(IR_DIR_LANE))
 	$(PYTHON) flow/views_manifest.py upl_lane $(LANE_HANDOFF)
 
+# the layout step ahead of the views; empty where the caller has made the layout itself
+VIEWS_TOP_LAYOUT ?= final-top
+VIEWS_TOP_MANIFEST ?= upl_top
+
 views-top:
-	$(MAKE) --no-print-directory final-top LANE_VIEW_SOURCE=route
+	$(if $(VIEWS_TOP_LAYOUT),$(MAKE) --no-print-directory $(VIEWS_TOP_LAYOUT) LANE_VIEW_SOURCE=route)
 	rm -rf $(TOP_HANDOFF)
 	@mkdir -p $(TOP_HANDOFF)
 	@$(call view_netlists,upl_top,$(TOP_HANDOFF))
@@ -63,4 +67,4 @@ views-top:
 	  grep "^view sdc" $(TOP_HANDOFF)/sdc_$$mode.log; \
 	done
 	@$(call view_ir,upl_top,$(TOP_HANDOFF),$(IR_DIR_TOP))
-	$(PYTHON) flow/views_manifest.py upl_top $(TOP_HANDOFF)
+	$(PYTHON) flow/views_manifest.py $(VIEWS_TOP_MANIFEST) $(TOP_HANDOFF)

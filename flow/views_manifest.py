@@ -1,6 +1,8 @@
 """Writes MANIFEST.txt in a hand-off folder: every view with its size, SHA-256 and the step that made it.
 
 usage: views_manifest.py LEVEL FOLDER
+
+LEVEL is upl_lane, upl_top, or upl_top_eco for the top of release 1.1, which the ECO writes.
 """
 
 import fnmatch
@@ -10,14 +12,16 @@ import subprocess
 import sys
 
 level, folder = sys.argv[1], pathlib.Path(sys.argv[2])
-stage = {"upl_lane": "make final-lane", "upl_top": "make final-top"}[level]
-source = {"upl_lane": "build/upl_lane/final.odb", "upl_top": "build/upl_top/final.odb"}[level]
+stage = {"upl_lane": "make final-lane", "upl_top": "make final-top", "upl_top_eco": "make layout-eco"}[level]
+source = f"build/{level}/final.odb"
+layout_script = {"upl_lane": "lane_final.tcl", "upl_top": "top_final.tcl", "upl_top_eco": "top_eco.tcl"}[level]
+design = "upl_top" if level == "upl_top_eco" else level
 
 # first match wins
 makers = [
     ("*.gds", f"{stage}, the GDS merge (flow/lane_gds.py)"
-              + (", the lanes' GDS merged in" if level == "upl_top" else "")),
-    ("*.def", f"{stage} (flow/{level.split('_')[1]}_final.tcl)"),
+              + (", the lanes' GDS merged in" if design == "upl_top" else "")),
+    ("*.def", f"{stage} (flow/{layout_script})"),
     ("*_lvs.v", f"make views, flow/views_netlists.tcl from {source}, every cell with supply pins"),
     ("*.v", f"make views, flow/views_netlists.tcl from {source}, without fill, decap and taps"),
     ("*.spef", f"{stage}, extraction with the kit's rules (one RC corner, the same file for every corner)"),
@@ -27,7 +31,7 @@ makers = [
     ("upl_top.lef", "make views (flow/top_views.tcl)"),
     ("*.sdc", f"make views (flow/views_sdc.tcl) from constraints/ and {source}"),
     ("*.upf", "copied from upf/"),
-    ("ir/*", "make ir-maps (scripts/ir_maps.py) from the sign-off command's IR-drop run"),
+    ("ir/*", f"make ir-maps{'-eco' if level == 'upl_top_eco' else ''} (scripts/ir_maps.py) from the sign-off command's IR-drop run"),
 ]
 
 views = sorted(path for path in folder.rglob("*")
@@ -45,7 +49,8 @@ try:
 except (OSError, subprocess.CalledProcessError):
     commit = "unknown (no git checkout)"
 
-lines = [f"# {level} hand-off views, written by flow/views_manifest.py at commit {commit}",
+release = " of release 1.1 (the ECO)" if level == "upl_top_eco" else ""
+lines = [f"# {design} hand-off views{release}, written by flow/views_manifest.py at commit {commit}",
          "# file  bytes  sha256  made by"]
 for path in views:
     name = path.relative_to(folder).as_posix()
