@@ -49,22 +49,31 @@ foreach file [glob $views/view_func*.sdc] {
 }
 set crossings {}
 
-# inputs: setup by the early clock arrival at each capturing register
+# Inputs: setup by the early clock arrival at each capturing register. Where a port's bound ends at
+# several registers with different arrivals, the arc moves by the latency of the one that the bound
+# leaves least slack, which is min(slack + latency) - min(slack).
 foreach port [all_inputs -no_clocks] {
   foreach clock [all_clocks] {
     set latency {}
+    set slack {}
     foreach end [find_timing_paths -from $port -to $clock -path_delay max -path_group [list {path delay}] \
         -group_path_count 100 -endpoint_path_count 1] {
       set register [get_cells -of_objects [get_property $end endpoint]]
       set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"]
+      if {![llength $clock_pin] && [get_property [get_lib_cells -of_objects $register] is_clock_gate]} {
+        # a clock gate's enable is checked against the gate's own clock pin
+        set clock_pin [get_pins -quiet -of_objects $register -filter "direction == input && is_clock == 1"]
+      }
       if {[llength $clock_pin] != 1} {
-        error "[get_full_name $port]: a bounded path ends at [get_full_name $register], which is no register"
+        error "[get_full_name $port]: a bounded path ends at [get_full_name $register], which is no register or clock gate"
       }
       lappend latency [get_property $clock_pin arrival_min_rise]
+      lappend slack [get_property $end slack]
     }
     if {[llength $latency]} {
+      set late [lmap end_slack $slack end_latency $latency { expr {$end_slack + $end_latency} }]
       lappend crossings [format "input %s %s %.3f" [get_full_name $port] [get_property $clock name] \
-        [tcl::mathfunc::max {*}$latency]]
+        [expr {[tcl::mathfunc::min {*}$late] - [tcl::mathfunc::min {*}$slack]}]]
     }
   }
 }
