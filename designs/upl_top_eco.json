@@ -26,7 +26,7 @@
     "rtl/upl_snapshot_cdc.sv",
     "rtl/upl_counter.sv",
     "rtl/upl_counters.sv",
-    "rtl/upl_power.sv",
+    "build/upl_top_eco/src/rtl/upl_power.sv",
     "build/upl_top_eco/src/rtl/upl_top.sv"
   ],
   "inc": [],

@@ -1,6 +1,14 @@
 --- rtl/upl_top.sv
 +++ rtl/upl_top.sv
-@@ -247,6 +247,14 @@
+@@ -234,6 +234,7 @@
+   upl_power u_power (
+     .clk_core        (clk_core),
+     .rst             (core_rst),
++    .rst_core_n      (rst_core_n),
+     .test_mode       (test_mode),
+     .scan_en         (scan_en),
+     .clamp_en        (clamp_en),
+@@ -247,6 +248,14 @@
      .ready           (ready_core)
    );
  
@@ -15,7 +23,7 @@
    // scan chains 0 to 7 pass each lane in turn, and the hclk chains are stitched later
    assign scan_chain[0]  = scan_in[7:0];
    assign scan_out[7:0]  = scan_chain[8];
-@@ -301,10 +309,12 @@
+@@ -301,10 +310,12 @@
      logic [47:0] errors_count;
      logic        errors_wrap;
  

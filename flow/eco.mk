@@ -4,9 +4,9 @@
 
 ECO_BUILD     = $(BUILD)/upl_top_eco
 ECO_SOURCES   = $(ECO_BUILD)/src
-ECO_RTL       = $(ECO_SOURCES)/rtl/upl_top.sv
+ECO_RTL       = $(ECO_SOURCES)/rtl/upl_top.sv $(ECO_SOURCES)/rtl/upl_power.sv
 ECO_BENCH     = $(ECO_SOURCES)/tb/upl_top_tb.sv
-ECO_TOP_FILES = $(patsubst rtl/upl_top.sv,$(ECO_RTL),$(TOP_FILES))
+ECO_TOP_FILES = $(foreach file,$(TOP_FILES),$(if $(filter $(notdir $(file)),$(notdir $(ECO_RTL))),$(ECO_SOURCES)/$(file),$(file)))
 
 .PHONY: eco-sources
 
@@ -16,13 +16,15 @@ eco_patch = mkdir -p $(dir $(3)) && patch --quiet -o - $(1) $(2) > $(3).new \
   && { cmp -s $(3).new $(3) && rm -f $(3).new || mv $(3).new $(3); }
 
 eco-sources:
-	@$(call eco_patch,rtl/upl_top.sv,eco/upl_top.patch,$(ECO_RTL))
+	@$(foreach file,$(ECO_RTL),$(call eco_patch,rtl/$(notdir $(file)),eco/$(basename $(notdir $(file))).patch,$(file)) && ) true
 	@$(if $(wildcard eco/upl_top_tb.patch),$(call eco_patch,tb/upl_top_tb.sv,eco/upl_top_tb.patch,$(ECO_BENCH)),true)
 
 # the ECO on the routed database of the 1.0 top: new cells beside the gates that they serve, the
 # touched nets routed again, then fill, extraction and GDS
 ECO_AND_CELL = AND2x2_ASAP7_75t_L
-ECO_SETTINGS = TOP_BUILD=$(TOP_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_AND_CELL=$(ECO_AND_CELL) \
+ECO_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+ECO_SETUP_MARGIN = 20
+ECO_SETTINGS = TOP_BUILD=$(TOP_BUILD) ECO_BUILD=$(ECO_BUILD) ECO_AND_CELL=$(ECO_AND_CELL) ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   MIN_ROUTING_LAYER=$(TOP_MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) \
   CTS_WIRE_LAYER=$(TOP_CTS_WIRE_LAYER) ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) FILL_CELLS="$(TOP_FILL_CELLS)"
 
@@ -35,7 +37,7 @@ ifneq ($(abspath $(TOP_BUILD)),$(abspath $(ECO_BUILD)))
 include tools/eco.mk
 
 $(ECO_BUILD)/final.sig: $(TOP_BUILD)/route.sig FORCE
-	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_eco.tcl eco/upl_top.patch $(ECO_SETTINGS)
+	@$(PYTHON) flow/stamp.py $@ $< $(TOP_LATE) flow/top_eco.tcl eco/upl_top.patch eco/upl_power.patch $(ECO_SETTINGS)
 
 $(ECO_BUILD)/final.def: $(ECO_BUILD)/final.sig $(TOP_BUILD)/route.odb
 	@mkdir -p $(@D)
