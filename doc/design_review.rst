@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +140,23 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - G1
      - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes said then that a lane whose supply is off never gets a clock edge.
      - low
-     - No RTL change, because such an edge only drives the clock input of an unpowered lane, as ``clk_core`` did at every lane before the lane clocks were gated, and the lane is reset before use. The integration notes now state the rule from the first ``clk_core`` reset on, and the bound of three edges at power-on.
-     - ``make lane-probes-sim``: the top bench with checks at the lanes' ports, from a four-state start and three random starts, counts the edges at every lane's ``clk_core`` pin at power-on (at most three) and after LANE_RST is set (none)
+     - Release 1.0 kept the RTL and stated the bound of three edges. Release 1.1 holds every lane clock gate off while ``rst_core_n`` is low, because only an input that is already low at power-on can stop the gates before the synchronized reset has had the clock edges it needs to clear the enable registers. The gate's enable is its enable register ANDed with ``rst_core_n``, one AND2 beside each gate fed from the input buffer of ``rst_core_n``, and a reset of the minimum length clears the registers before ``rst_core_n`` rises.
+     - ``make lane-probes-sim-eco``: the lane probes from a four-state start and 200 random starts on the patched RTL and on the ECO's routed netlist, with no lane clock edge before power-up, and ``make lane-probes-sim-eco-bad``, in which the same probe fails on the 1.0 netlist. The ECO's sign-off configuration (``signoff/upl_top_eco.toml``) holds the bench figure ``bench_max_power_on_lane_edges`` to its goal of 0.
+   * - G2
+     - Found in the review of release 1.1: ``rst_core_n`` falls with every lane checking. The lane clocks now stop at once, but the clamps close only when the synchronized reset acts, three ``clk_core`` edges later, so each lane's last result stays on ``pb_err_valid``, ``pb_err`` and ``pb_lock`` for up to three cycles. The pattern block sees one word reported up to three times, in place of the words that follow. Top ``resets`` fails with seeds 1 to 3 on the patched RTL and on the ECO's routed netlist (lane 5 shows ``pb_err_valid`` in cycle 11672 with no valid word driven 5 cycles earlier) and passes on release 1.0.
+     - high
+     - Release 1.1 also ANDs each lane's clamp enable register with ``rst_core_n`` ahead of the gate that opens the clamps in test mode, one AND2 beside that gate, so a lane's outputs read 0 within the bound that the constraints put on every path from ``rst_core_n`` (one period, less the ports' 550 ps budget). The pattern-block outputs then fall without a clock edge when ``rst_core_n`` falls, as the interface document and the integration notes state. The power intent is unchanged, because each strategy names the lane's first clamp pin, which the same enable tree drives. With the change top ``resets`` (seeds 1 to 6), ``power`` and ``power_sequence`` pass on the RTL, and the ECO's sign-off bench passes on the RTL and both netlists.
+     - top ``resets`` with seeds 1 to 3, as the ECO's sign-off configuration runs it on the RTL and the netlists
+   * - G3
+     - Found in the review of release 1.1: a ``rst_core_n`` pulse shorter than its minimum length. The gates now see the pin directly, and on the routed ECO at SS lane 0's gate samples it 0.28 ns later in the cycle than the first stage of the synchronizer, lane 7's 0.14 ns later (538 and 677 ps from the pin to the gates, whose clock arrives at 271 ps, against 76 ps to the synchronizer, whose clock arrives at 526 ps). With that offset modelled in the RTL, a pulse of 0.35 ns that falls 0.1 ns after the synchronizer's sampling instant costs every lane one clock edge with no reset, and the top bench with every lane checking then reports errors on every lane. A pulse shorter than about three cycles that the synchronizer does see ends before the enable registers are cleared, so ``rst_core_n`` opens the gates again at an arbitrary instant. Release 1.0 ignored a pulse that its synchronizer missed.
+     - low
+     - The integration notes require every low pulse of ``rst_core_n`` at the block's pin to last its minimum length, because it now drives the lane clock gates directly, and no longer say that both resets may be asserted and released at any time.
+     - none, because a reset shorter than its minimum length is outside the specification
+   * - G4
+     - Found in the review of release 1.1: ``rst_core_n`` falls with the lanes running, inside the set-up window of a lane gate's latch. In a transistor simulation of the kit's ICGx2 cell at SS (0.63 V, 100 C, 4 fF load), an enable that falls 18.86523 ps before the clock's rising edge gives a pulse that peaks between 0.15 and 0.46 V at the gate's output, which is a runt at the lane's clock pin. The fall is asynchronous, so no constraint keeps it out of that window.
+     - low
+     - Open. Any stop that acts without a clock edge, as the fix of G1 requires, has such a window. Here it is about 0.0001 ps wide, so about one fall in 10^7 with the lanes running meets it, and the lane is reset before it is used again, which clears any state that the runt upsets.
+     - none
    * - H1
      - Found by reading the views as integration reads them: the top's timing views held the clock latency in the arcs of ``rst_core_n``, of ``hresetn`` towards ``clk_core`` and of ``hrdata`` from ``clk_core``, which the constraints bound by ``set_max_delay -ignore_clock_latency``. Against flat timing the inputs read 221 to 520 ps optimistic and the outputs 340 to 607 ps pessimistic, at 35 arcs in each corner.
      - high

@@ -12,9 +12,14 @@ below names the check that backs it, and the section Checks lists them.
 Views
 -----
 
-``make views`` writes both sets of views from the final layouts into ``build/views/upl_top`` and
-``build/views/upl_lane``. Each folder holds a ``MANIFEST.txt`` that gives every view's size and
-SHA-256, the make step and script that wrote it, and the commit.
+``make views`` writes the views of release 1.1 into ``build/views_eco/upl_top`` and
+``build/views_eco/upl_lane``, and those of release 1.0 into ``build/views/upl_top`` and
+``build/views/upl_lane``. The lane is the same in both releases, so its two folders hold the same
+files. The top of release 1.1 is the ECO on the routed top of release 1.0 (Specification, Lane clocks
+and RTL freeze): its views are written by the same steps from the ECO's layout, and its IR-drop maps
+come from the ECO's own sign-off run. Each folder holds a ``MANIFEST.txt`` that gives every view's size
+and SHA-256, the make step and script that wrote it, and the commit. Chip integration takes the views
+of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +153,9 @@ mode. Pin sides and layers are given in the interface document's port tables.
      - 350 ps in, 550 ps out
    * - ``rst_core_n``
      - none
-     - asynchronous, synchronized inside
+     - asynchronous, synchronized inside; every path from it is bounded to one period, which in
+       release 1.1 also covers the lane clock gates and, less the outputs' 550 ps, the clamps'
+       paths to the pattern-block ports
      - asynchronous
 
 Setup and hold are met at SS and FF in every mode with these budgets (sign-off command, checks
@@ -245,12 +252,21 @@ synchronizer.
      - releases the lane reset after 64 lane clock edges, then, 4 cycles later, the clamps, and sets READY when the settings are loaded
 
 After reset, POWER reads 0x3, so the lanes start powered down in this sense, and step 3 brings them up.
-Once the first ``clk_core`` reset has acted, a lane whose supply is off gets no clock edge, and the
-lanes come out of power-up through a synchronous reset of 64 clock edges. At chip power-on the lane
-clock enables start in an unknown state, so each lane can get up to three ``clk_core`` edges before the
-synchronized ``rst_core_n`` clears them (review finding G1). The chip must therefore hold ``rst_core_n``
-low from power-on while ``clk_core`` runs. Such an edge reaches only the clock input of an unpowered
-lane, and the lane is reset before it is used.
+From power-on no lane gets a ``clk_core`` edge while ``rst_core_n`` is low, whether or not ``clk_core``
+runs, because ``rst_core_n`` holds every lane clock gate off by itself (Specification, Lane clocks).
+After the reset no lane gets an edge until step 3, and a lane whose supply is off never gets one. The
+lanes come out of power-up through a synchronous reset of 64 clock edges. The chip must hold
+``rst_core_n`` low from power-on until VDD is stable and for at least its minimum length (Resets). A
+fall of ``rst_core_n`` with the lanes running stops every lane clock after the pulse under way and
+closes the clamps at once, so the pattern-block outputs fall to 0 without a clock edge (Interface,
+Power control). A receiver that is not held in reset with the block must not read them in the cycle in
+which ``rst_core_n`` falls. A fall inside the clock gate's latch window around a rising ``clk_core``
+edge can shorten that one pulse, which is harmless because the lanes are clamped and then reset
+before use (review finding G4). This holds for release 1.1
+(``make lane-probes-sim-eco``, and the goal ``bench_max_power_on_lane_edges`` of the ECO's sign-off).
+Release 1.0 let each lane get up to three ``clk_core`` edges at power-on before the synchronized
+``rst_core_n`` cleared the lane clock enables (review finding G1), and ``make lane-probes-sim-eco-bad``
+shows them on its netlist.
 
 Clamps
 ------
@@ -265,7 +281,10 @@ Resets
 ------
 
 Every register is reset synchronously, because the kit's scan flip-flops have no asynchronous reset.
-Both reset inputs are synchronized inside the block, so they may be asserted and released at any time.
+Both reset inputs are synchronized inside the block, so they may be asserted and released at any time in
+the clock cycle, as long as every low pulse lasts its minimum length below. In release 1.1
+``rst_core_n`` also drives the lane clock gates and the clamps directly, so a shorter pulse at the
+block's pin can stop the lane clocks for part of a cycle without a reset (review finding G3).
 
 .. list-table::
    :header-rows: 1
@@ -333,9 +352,11 @@ Estimates
 Checks
 ------
 
-``make signoff`` rebuilds both levels from a clean checkout, runs the sign-off command at each level,
-writes the views and runs the project's own checks. Each own check has a bad input on which it is seen
-to fail.
+``make signoff`` rebuilds both levels from a clean checkout, then the ECO of release 1.1 on the routed
+top, runs the sign-off command at the lane, at the top and on the ECO (``signoff/upl_top_eco.toml``),
+writes the views and runs the project's own checks. The checks on layouts and netlists of the top run
+on both releases, those of release 1.1 as ``make CHECK-eco``, and each own check has a bad input on
+which it is seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -371,3 +392,11 @@ to fail.
      - ``make views-check-upf``
    * - the top's Liberty views against flat timing
      - ``make views-check-liberty``
+   * - release 1.1: no lane clock edge from power-on while ``rst_core_n`` is low, none before power-up
+     - ``make lane-probes-sim-eco`` (four-state and 200 random starts, patched RTL and the ECO's netlist);
+       sign-off command: goal ``bench_max_power_on_lane_edges`` of the ECO
+   * - release 1.1 changes only what it must: no start cell moved or removed, ports, pins, outline and
+       clock tree unchanged
+     - sign-off command: ``frozen`` of the ECO, against the routed top of release 1.0
+   * - release 1.1's netlist equals the patched RTL
+     - sign-off command: ``equiv`` and ``rtl`` of the ECO

@@ -300,7 +300,11 @@ Each lane's settings shadow has a new-value flag beside it, set in the first cyc
 Lane clocks
 ~~~~~~~~~~~
 
-Each lane's ``clk_core`` pin is driven by a clock gate of its own in the top (``g_lane[k].u_lane_clock_gate``). Its enable is one register per lane in the power control, and its test enable is ``test_mode``, so every lane clock runs during scan shift and capture. The enable register is cleared by the ``clk_core`` reset and follows the synchronized LANE_RST request inverted. The synchronizer of that request resets to "request asserted", so a ``clk_core`` reset alone never lets a lane clock pulse while LANE_RST is 1. The release counter of the power control counts only cycles in which the lane clocks run, so the 64 cycles of lane reset are 64 edges at the lane. The timing seen at the registers is given in the interface document (Interface, Power control).
+Each lane's ``clk_core`` pin is driven by a clock gate of its own in the top (``g_lane[k].u_lane_clock_gate``). Its test enable is ``test_mode``, so every lane clock runs during scan shift and capture. Its enable is one register per lane in the power control, and from release 1.1 that register and ``rst_core_n`` together. The register is cleared by the ``clk_core`` reset and follows the synchronized LANE_RST request inverted. The synchronizer of that request resets to "request asserted", so a ``clk_core`` reset alone never lets a lane clock pulse while LANE_RST is 1. The release counter of the power control counts only cycles in which the lane clocks run, so the 64 cycles of lane reset are 64 edges at the lane. The timing seen at the registers is given in the interface document (Interface, Power control).
+
+While ``rst_core_n`` is low, the enable of every lane clock gate is low, from power-on and with no ``clk_core`` edge needed. The register alone cannot do this, because the kit's flip-flops have no asynchronous reset: it comes up at random and is cleared only by the synchronized reset, two or three edges later (review finding G1). ``rst_core_n`` therefore also enters each gate's enable directly, and each lane's clamp enable as well, so that a lane stopped in mid-operation does not go on showing its last outputs to the pattern block (review finding G2). The gate's latch is open while ``clk_core`` is low, so a fall of ``rst_core_n`` while the clock is high leaves the pulse under way whole and stops the next one, and a fall while the clock is low stops the next pulse. ``rst_core_n`` is held low for at least 16 ``clk_core`` cycles (Resets), so every enable register is clear before it rises and the rise never opens a gate. An assertion in ``upl_top`` checks this at every rise in the benches. A lane clock therefore starts only from its register, in the low phase before a rising edge, and its first pulse is whole.
+
+A fall of ``rst_core_n`` inside the latch's setup and hold window around a rising ``clk_core`` edge can leave the latch between states and shorten that one pulse. Any gate that stops a clock without a clock edge has such a window. The same fall closes the clamps, and each lane is held in reset for 64 edges once its clock runs again (Interface, Power control), so such a pulse changes nothing that is used. In release 1.0 the gate's enable was the register alone, and release 1.1 adds ``rst_core_n`` to the gate and clamp enables as an ECO on the released layout (RTL freeze).
 
 Floorplan
 ---------
@@ -359,4 +363,4 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dbdfc0e``, the last change to ``rtl/``. An earlier freeze at ``dcc2393`` held through the first sign-off of both levels. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. The sign-off command's ``coverage`` check measures the gated RTL at every landing in CI, against a bar of 90% at each level (figures in the README). A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message.
+The RTL is frozen at commit ``dbdfc0e``, the last change to ``rtl/``. An earlier freeze at ``dcc2393`` held through the first sign-off of both levels. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. The sign-off command's ``coverage`` check measures the gated RTL at every landing in CI, against a bar of 90% at each level (figures in the README). A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message. Release 1.1 leaves ``rtl/`` as it is, so that ``make`` still builds the databases of release 1.0. Its one change, the lane clock gates' enable (Lane clocks), is the patch ``eco/upl_top.patch``, which ``make`` applies to a copy, and the bench's changes are ``eco/upl_top_tb.patch``. The ECO's netlist is synthesized from that copy, and the layout change is a scripted stage on the routed 1.0 top (``flow/top_eco.tcl``).
