@@ -12,7 +12,7 @@ SIGNOFF_BUILD   = $(BUILD)/make_signoff
 SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top layout-eco signoff-eco ir-maps ir-maps-eco views \
   picture-lane-routed picture-top-routed \
   floorplan-check floorplan-check-top upf-check power-down-sim power-down-netlist-sim lane-probes-sim reset-x-sim \
-  scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report formal-survivors \
+  scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report \
   views-check-lef views-check-sdc views-check-upf views-check-liberty bump-sources-check \
   clamp-check-eco power-down-netlist-sim-eco lane-probes-sim-eco reset-x-sim-eco scan-shift-sim-top-eco \
   flat-timing-eco clock-report-eco bump-sources-check-eco \
@@ -23,6 +23,10 @@ SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top layout-eco signo
   clamp-check-eco-bad power-down-netlist-sim-eco-bad lane-probes-sim-eco-bad reset-x-sim-eco-bad scan-shift-sim-top-eco-bad \
   flat-timing-eco-bad views-check-lef-eco-bad views-check-sdc-eco-bad views-check-upf-eco-bad views-check-liberty-eco-bad
 
+# The mutant proofs need only the sources and one core, so they run beside the other steps from the
+# start and are counted at the end.
+SIGNOFF_BESIDE = formal-survivors
+
 .PHONY: signoff release layout-lane layout-top signoff-lane signoff-top
 
 # a release is make signoff with the sign-off command's release bars at both levels
@@ -31,9 +35,15 @@ release:
 
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
-	@rm -f $(SIGNOFF_BUILD)/summary.txt
+	@rm -f $(SIGNOFF_BUILD)/summary.txt $(SIGNOFF_BUILD)/*.result
 	@echo "make signoff $(SIGNOFF_FLAGS) at $$(git rev-parse --short=12 HEAD 2>/dev/null || echo 'no checkout')" > $(SIGNOFF_BUILD)/summary.txt
-	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	@for step in $(SIGNOFF_BESIDE); do \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step LANE_VIEW_SOURCE=route > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
+	      result=PASS; else result=FAIL; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > $(SIGNOFF_BUILD)/$$step.result ) & \
+	done; \
+	failed=0; for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step LANE_VIEW_SOURCE=route > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
 	    result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
@@ -41,7 +51,14 @@ signoff:
 	  printf "%-4s  %-24s %5d s  %s\n" $$result $$step $$(( $$(date +%s) - start )) "$$verdict" \
 	    | tee -a $(SIGNOFF_BUILD)/summary.txt; \
 	done; \
-	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed" | tee -a $(SIGNOFF_BUILD)/summary.txt; \
+	wait; \
+	for step in $(SIGNOFF_BESIDE); do \
+	  read result seconds < $(SIGNOFF_BUILD)/$$step.result 2>/dev/null || { result=FAIL; seconds=0; }; \
+	  test "$$result" = PASS || failed=$$((failed + 1)); \
+	  printf "%-4s  %-24s %5d s  %s\n" $$result $$step $$seconds "(beside the steps above)" \
+	    | tee -a $(SIGNOFF_BUILD)/summary.txt; \
+	done; \
+	echo "$$failed of $(words $(SIGNOFF_STEPS) $(SIGNOFF_BESIDE)) steps failed" | tee -a $(SIGNOFF_BUILD)/summary.txt; \
 	test $$failed -eq 0
 
 layout-lane: final-lane
