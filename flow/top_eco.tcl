@@ -67,17 +67,17 @@ for {set lane 0} {$lane < 8} {incr lane} {
 # One AND gate per lane between the clamp enable register and the gate that opens the clamps in
 # test mode, with rst_core_n, so that the clamps close as the lane clocks stop. The clamps' paths
 # to the pattern-block ports are the tight ones, so their rst_core_n has a buffer and net of its
-# own, beside the input buffer.
+# own, taken from the port beside its input buffer.
 set input_buffer [lindex $input_buffers 0]
 set clamp_reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_BUFFER_CELL)] eco_clamp_reset_buffer]
 set clamp_reset_net [odb::dbNet_create $block eco_clamp_reset]
-[$clamp_reset_buffer findITerm A] connect $reset_net
+[$clamp_reset_buffer findITerm A] connect $port_net
 [$clamp_reset_buffer findITerm Y] connect $clamp_reset_net
 lassign [$input_buffer getLocation] x y
 $clamp_reset_buffer setOrient [$input_buffer getOrient]
 $clamp_reset_buffer setLocation $x $y
 $clamp_reset_buffer setPlacementStatus PLACED
-lappend touched_nets $clamp_reset_net
+lappend touched_nets $port_net $clamp_reset_net
 lappend new_insts $clamp_reset_buffer
 for {set lane 0} {$lane < 8} {incr lane} {
   set register [$block findInst "u_power.lane_clamp\[$lane\]\$_SDFF_PP1_"]
@@ -155,7 +155,10 @@ report_net [$reset_net getName]
 
 # The reset net now runs the length of the strip, so it is buffered. Its paths through the clamps
 # to the pattern-block ports must then meet the bound that the SDC puts on every path from
-# rst_core_n, less the ports' output budget.
+# rst_core_n, less the ports' output budget. The router takes these long nets on M5 to M7, while
+# the platform's estimate for signal wires has the resistance of M2 and M3, with which repair put a
+# repeater every 31 um, so the estimate is taken from M5 here.
+set_wire_rc -signal -layer $::env(ECO_SIGNAL_LAYER)
 repair_design -slew_margin 20 -cap_margin 50
 legalize_new_cells
 estimate_parasitics -placement
@@ -213,10 +216,13 @@ puts "eco: [llength $rerouted] nets routed again: [join [lsort $rerouted] { }]"
 global_route -end_incremental -congestion_report_file $eco/route_congestion.rpt
 detailed_route -output_drc $eco/route_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
-# Repair on the extracted routes, within the same rules, while setup is short. The placement's
-# estimates read the new paths 20 to 30 ps slower than the extraction does.
+# Repair on the extracted routes, within the same rules, while setup is under the margin. The
+# placement's estimates read the new paths 20 to 30 ps slower than the extraction does, and sign-off
+# read the first routed ECO 14 ps slower than this session.
 extract_for_timing $rules $eco/route.spef
 report_corners eco_routed
+set margin $::env(ECO_ROUTED_MARGIN)
+
 # each free net's pins with their cells' masters and places, to find the nets that repair changed
 proc free_net_signatures {} {
   set signatures [dict create]
@@ -232,7 +238,7 @@ proc free_net_signatures {} {
   return $signatures
 }
 
-for {set round 1} {$round <= 2 && [sta::worst_slack_scene [sta::find_scene ss] max] < 0} {incr round} {
+for {set round 1} {$round <= 3 && [sta::worst_slack_scene [sta::find_scene ss] max] < $margin} {incr round} {
   foreach net [$block getNets] {
     set name [$net getName]
     $net setDoNotTouch [expr {[info exists start_net($name)] && [lsearch -exact $touched_nets $net] < 0}]
@@ -242,7 +248,7 @@ for {set round 1} {$round <= 2 && [sta::worst_slack_scene [sta::find_scene ss] m
   }
   set before [free_net_signatures]
   global_route -start_incremental
-  repair_timing -setup -setup_margin 10
+  repair_timing -setup -setup_margin [expr {$margin + 10}]
   legalize_new_cells
   global_connect
   set after [free_net_signatures]
