@@ -58,6 +58,8 @@ foreach port [all_inputs -no_clocks] {
     set slack {}
     foreach end [find_timing_paths -from $port -to $clock -path_delay max -path_group [list {path delay}] \
         -group_path_count 100 -endpoint_path_count 1] {
+      # a bounded path to an output port is a combinational arc of the view, with no latency in it
+      if {[get_property [get_property $end endpoint] is_port]} continue
       set register [get_cells -of_objects [get_property $end endpoint]]
       set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"]
       if {![llength $clock_pin] && [get_property [get_lib_cells -of_objects $register] is_clock_gate]} {
