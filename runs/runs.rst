@@ -289,3 +289,21 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``eco_1``
+     - lane ``272405be2588``, top ``7be2a6163f8a`` (the patched RTL of release 1.1)
+     - the ECO of release 1.1 on the routed 1.0 top, 35 cells added, recorded; SIGNOFF FAIL on crossings (listed since) with the goal on power-on lane clock edges open
+     - +9.2 top (sign-off)
+     - 0
+     - +8.0 top (sign-off, FF)
+     - 0
+     - 0
+     - die 134,420 um2; static drop VDDL 1.79%, VSS 1.27%, VDD 0.59%
+   * - ``make_signoff_5``
+     - lane ``272405be2588``, top ``870d38a8adae``, 1.1 ``7be2a6163f8a``
+     - ``make release`` from a clean checkout of ``928c262``: SIGNOFF PASS at the lane and the 1.0 top, the ECO failing only its unmeasurable goal; 8 of 69 steps failed (the views of 1.1 and the checks that read them), view steps run again at ``60f1fb1`` with the 1.1 Liberty check failing
+     - +49.8 lane, +61.7 top, +9.2 ECO (sign-off)
+     - 0
+     - +12.2 lane, +7.9 top, +8.0 ECO (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
