@@ -72,6 +72,11 @@ proc write_port_timing {file} {
       set captured {}
       foreach end [port_timing_paths -from [get_ports $inputs] -to [get_ports $port] -path_delay $side] {
         set clock [port_timing_clock_name [get_property $end endpoint_clock]]
+        # A path from an unclocked input is bounded by set_max_delay alone. Flat timing names the
+        # output's clock at its end and the view's session none, so neither is named.
+        if {[port_timing_clock_name [get_property $end startpoint_clock]] eq "-"} {
+          set clock -
+        }
         if {$clock in $captured} continue
         lappend captured $clock
         lappend lines [port_timing_line through $port $side $clock - startpoint_clock [list $end]]
