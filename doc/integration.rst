@@ -70,11 +70,9 @@ The arcs of ``rst_core_n``, of ``hresetn`` towards ``clk_core`` and of ``hrdata`
 ``clk_core`` hold no clock latency, because the block's constraints bound these paths by
 ``set_max_delay -ignore_clock_latency``. The chip must bound them in the same way.
 
-The views of release 1.1 hold no arc from ``rst_core_n`` to ``pb_lock``, ``pb_err_valid`` and
-``pb_err``, which the clamps now join. The block bounds these paths itself, to one period less the
-outputs' 550 ps (sign-off command, ``slack``), and a chip that times with the views sees them as
-paths from an asynchronous input. ``make views-check-liberty-eco`` fails on them, and they stand open
-in ``signoff/pending``.
+In release 1.1 the views also hold combinational arcs from ``rst_core_n`` to ``pb_lock``,
+``pb_err_valid`` and ``pb_err``, through the clamps. The block bounds these paths to one period less
+the outputs' 550 ps, and the chip bounds them in the same way.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~

@@ -111,8 +111,9 @@ What went wrong on the way
   reader; the cells are now ``eco_*_and_k`` and their nets ``eco_*_enable_k``.
 - In the release run (``make_signoff_5``) the view script stopped on the 1.1 top, because a bounded
   path from ``rst_core_n`` now ends at the ``pb_*`` ports through the clamps. Such a path is now taken
-  as a combinational arc. The views written then hold no arc from ``rst_core_n`` to those 24 ports, so
-  ``make views-check-liberty-eco`` fails on them; it stands open in ``signoff/pending``.
+  as a combinational arc. The Liberty check then paired no relation at those 24 ports, because flat
+  timing named the output's clock at the end of such a path and the view's session none; it now
+  names none in both, and the two agree within 0.7 ps.
 - A probe bound into ``upl_lane`` from the bench, so that the sign-off bench could count lane clock
   edges, was refused by sign-off's design check as reaching inside the design. The ECO's goal on
   that figure stays open in ``signoff/pending`` (a 'tool:' row), and the lane probes stand in.

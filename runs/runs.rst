@@ -300,7 +300,7 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - die 134,420 um2; static drop VDDL 1.79%, VSS 1.27%, VDD 0.59%
    * - ``make_signoff_5``
      - lane ``272405be2588``, top ``870d38a8adae``, 1.1 ``7be2a6163f8a``
-     - ``make release`` from a clean checkout of ``928c262``: SIGNOFF PASS at the lane and the 1.0 top, the ECO failing only its unmeasurable goal; 8 of 69 steps failed (the views of 1.1 and the checks that read them), view steps run again at ``60f1fb1`` with the 1.1 Liberty check failing
+     - ``make release`` from a clean checkout of ``928c262``: SIGNOFF PASS at the lane and the 1.0 top, the ECO failing only its unmeasurable goal; 8 of 69 steps failed (the views of 1.1 and the checks that read them); the view steps run again at ``71a4356`` passed
      - +49.8 lane, +61.7 top, +9.2 ECO (sign-off)
      - 0
      - +12.2 lane, +7.9 top, +8.0 ECO (sign-off, FF)
