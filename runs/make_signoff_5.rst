@@ -48,12 +48,13 @@ The script was corrected in ``60f1fb1`` (such a path is a combinational arc, not
 changes nothing that an earlier step reads. In the same clone, moved to ``60f1fb1``, the view steps ran
 again with ``make signoff --release`` limited to them: ``views`` and the four view checks of each top
 with their bad inputs. 15 of 17 passed, and the views of the lane and of the 1.0 top came out equal to
-those of release 1.0 apart from their time stamps. ``views-check-liberty-eco`` and its bad input
-failed at the 24 pattern-block outputs: flat timing named the output's clock at the end of the
-``rst_core_n`` paths through the clamps and the view's session named none, so the comparison found
-no pair, although the two slacks differed by 0.7 ps. ``71a4356`` names no clock at the end of a path
-from an unclocked input in both sessions. At ``71a4356`` the 17 view steps ran again in the same
-clone, and all 17 passed (``views-check-liberty-eco``: every relation, the 24 new ones among them, within 6.5 ps at SS, TT and FF).
+those of release 1.0 apart from their time stamps. ``views-check-liberty-eco`` and its bad input failed
+at the 24 pattern-block outputs: flat timing named the output's clock at the end of the ``rst_core_n``
+paths through the clamps and the view's session named none, so the comparison found no pair, although
+the two slacks differed by 0.7 ps. ``71a4356`` names no clock at the end of a path from an unclocked
+input in both sessions. At ``71a4356`` the 17 view steps ran again in the same clone, and all 17 passed
+(``views-check-liberty-eco``: every relation, the 24 new ones among them, within 6.5 ps at SS, TT and
+FF).
 
 Both tops rebuilt byte for byte: the final DEF of the 1.0 top equals that of release 1.0
 (SHA-256 ``122806594add...``), and that of the ECO equals the one of its recorded run
