@@ -40,10 +40,11 @@ lets the legalizer place only the new ones::
      - 19
      - along the north channel from the ``rst_core_n`` pin (x = 547 um)
 
-The 53 nets that the script rerouted are the 8 enable nets that it split at each clock gate, the 8
-clamp enable register nets, the ``rst_core_n`` port and input buffer nets and the new nets. The
-router moved neighbours as well, and sign-off counts 625 nets whose wires differ from the start. Sign-off's ``frozen`` check passed: no start cell moved, removed or resized, the ports, pins,
-pin order, outline and clock tree as in the start, 35 cells added.
+The 53 nets that the script rerouted are the 8 enable nets that it split at each clock gate, the 8 clamp
+enable register nets, the ``rst_core_n`` port and input buffer nets and the new nets. The router moved
+neighbours as well, and sign-off counts 625 nets whose wires differ from the start. Sign-off's
+``frozen`` check passed: no start cell moved, removed or resized, the ports, pins, pin order, outline
+and clock tree as in the start, 35 cells added.
 
 1.0 and 1.1
 -----------

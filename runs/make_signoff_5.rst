@@ -36,9 +36,9 @@ the other steps. The run took 2 hours 6 minutes, and 8 of 69 steps failed::
 The other 53 steps passed, among them every check of the 1.0 top and of the lane with its bad input.
 
 - ``signoff-eco``: every check passed but ``goals``, whose item ``bench_max_power_on_lane_edges`` the
-  sign-off bench cannot measure (the 'tool:' row of ``signoff/pending``). Outside release mode that
-  item counts as open, as the recorded run showed; in release mode nothing may be open. The record check compared the
-  ECO's figures with ``runs/signoff.csv`` and passed.
+  sign-off bench cannot measure (the 'tool:' row of ``signoff/pending``). Outside release mode that item
+  counts as open, as the recorded run showed; in release mode nothing may be open. The record check
+  compared the ECO's figures with ``runs/signoff.csv`` and passed.
 - ``views`` stopped in ``flow/top_views.tcl`` on the 1.1 top: a bounded path from ``rst_core_n`` now
   ends at the ``pb_*`` output ports through the clamps, and the script asked for a register there.
   The views of the lane and of the 1.0 top had been written. The five view checks of the ECO that
