@@ -119,4 +119,5 @@ What went wrong on the way
   edges, was refused by sign-off's design check as reaching inside the design. The ECO's goal on
   that figure stays open in ``signoff/pending`` (a 'tool:' row), and the lane probes stand in.
 
-Not run here: DRC on other seeds than the default draw of windows.
+Not run here: DRC on other seeds than the default draw of windows (two more draws, on the same layout, are
+``runs/drc_seeds_2.rst``).

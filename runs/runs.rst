@@ -307,3 +307,21 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``make_signoff_6``
+     - lane ``272405be2588``, top ``870d38a8adae``, 1.1 ``7be2a6163f8a``
+     - ``make release`` from a clean checkout of ``f75affa`` (release 1.1): SIGNOFF PASS at the lane and the 1.0 top, the ECO failing only its unmeasurable goal; 1 of 69 steps failed; all three layouts byte for byte
+     - +49.8 lane, +61.7 top, +9.2 ECO (sign-off)
+     - 0
+     - +12.2 lane, +7.9 top, +8.0 ECO (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
+   * - ``drc_seeds_2``
+     - lane ``272405be2588``, 1.1 ``7be2a6163f8a``
+     - DRC of the final 1.1 top (the ECO, ``f75affa``) with seeds 2 and 3
+     -
+     -
+     -
+     -
+     - 0 in three draws
+     -
