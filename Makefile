@@ -12,7 +12,7 @@ TOP_FILES   = $(shell $(PYTHON) scripts/design_files.py designs/upl_top.json fil
 all: help
 
 help:
-	@echo "targets: signoff views synth-lane place-lane cts-lane route-lane final-lane equivalence-lane floorplan-check early-lane lane-views synth-top place-top floorplan-check-top early-top cts-top route-top final-top picture-lane picture-top upf-check power-down-sim reset-x-sim scan-shift-sim eco-sources synth-eco layout-eco signoff-eco lane-probes-sim-eco release"
+	@echo "targets: signoff views synth-lane place-lane cts-lane route-lane final-lane equivalence-lane floorplan-check early-lane lane-views synth-top place-top floorplan-check-top early-top cts-top route-top final-top picture-lane picture-top upf-check power-down-sim reset-x-sim scan-shift-sim eco-sources synth-eco layout-eco signoff-eco lane-probes-sim-eco core-reset-clear-eco-bad release"
 
 -include tools/tools.mk
 -include flow/flow.mk

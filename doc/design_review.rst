@@ -141,12 +141,12 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes said then that a lane whose supply is off never gets a clock edge.
      - low
      - Release 1.0 kept the RTL and stated the bound of three edges. Release 1.1 holds every lane clock gate off while ``rst_core_n`` is low, because only an input that is already low at power-on can stop the gates before the synchronized reset has had the clock edges it needs to clear the enable registers. The gate's enable is its enable register ANDed with ``rst_core_n``, one AND2 beside each gate fed from the input buffer of ``rst_core_n``, and a reset of the minimum length clears the registers before ``rst_core_n`` rises.
-     - ``make lane-probes-sim-eco``: the lane probes from a four-state start and 200 random starts on the patched RTL and on the ECO's routed netlist, with no lane clock edge before power-up, and ``make lane-probes-sim-eco-bad``, in which the same probe fails on the 1.0 netlist. The ECO's sign-off configuration (``signoff/upl_top_eco.toml``) holds the bench figure ``bench_max_power_on_lane_edges`` to its goal of 0.
+     - ``make lane-probes-sim-eco``: the lane probes from a four-state start and 200 random starts on the patched RTL and on the ECO's routed netlist, with no lane clock edge before power-up, and ``make lane-probes-sim-eco-bad``, in which the same probe fails on the 1.0 netlist. The sign-off bench stays at the top's ports, where no lane clock pin shows, so this is the project's own check, and ``make signoff`` runs both.
    * - G2
      - Found in the review of release 1.1: ``rst_core_n`` falls with every lane checking. The lane clocks now stop at once, but the clamps close only when the synchronized reset acts, three ``clk_core`` edges later, so each lane's last result stays on ``pb_err_valid``, ``pb_err`` and ``pb_lock`` for up to three cycles. The pattern block sees one word reported up to three times, in place of the words that follow. Top ``resets`` fails with seeds 1 to 3 on the patched RTL and on the ECO's routed netlist (lane 5 shows ``pb_err_valid`` in cycle 11672 with no valid word driven 5 cycles earlier) and passes on release 1.0.
      - high
      - Release 1.1 also ANDs each lane's clamp enable register with ``rst_core_n`` ahead of the gate that opens the clamps in test mode, one AND2 beside that gate, so a lane's outputs read 0 within the bound that the constraints put on every path from ``rst_core_n`` (one period, less the ports' 550 ps budget). The pattern-block outputs then fall without a clock edge when ``rst_core_n`` falls, as the interface document and the integration notes state. The power intent is unchanged, because each strategy names the lane's first clamp pin, which the same enable tree drives. With the change top ``resets`` (seeds 1 to 6), ``power`` and ``power_sequence`` pass on the RTL, and the ECO's sign-off bench passes on the RTL and both netlists.
-     - top ``resets`` with seeds 1 to 3, as the ECO's sign-off configuration runs it on the RTL and the netlists
+     - top ``resets`` with seeds 1 to 3, as the ECO's sign-off configuration runs it on the RTL and the netlists; its goal ``bench_max_core_reset_clear_edges`` of 0 (``clk_core`` rising edges after a fall of ``rst_core_n`` that still see a lane output away from 0, measured by the bench at the top's ports), which ``make core-reset-clear-eco-bad`` reads as 3 on the 1.0 RTL
    * - G3
      - Found in the review of release 1.1: a ``rst_core_n`` pulse shorter than its minimum length. The gates now see the pin directly, and on the routed ECO at SS lane 0's gate samples it 0.28 ns later in the cycle than the first stage of the synchronizer, lane 7's 0.14 ns later (538 and 677 ps from the pin to the gates, whose clock arrives at 271 ps, against 76 ps to the synchronizer, whose clock arrives at 526 ps). With that offset modelled in the RTL, a pulse of 0.35 ns that falls 0.1 ns after the synchronizer's sampling instant costs every lane one clock edge with no reset, and the top bench with every lane checking then reports errors on every lane. A pulse shorter than about three cycles that the synchronizer does see ends before the enable registers are cleared, so ``rst_core_n`` opens the gates again at an arbitrary instant. Release 1.0 ignored a pulse that its synchronizer missed.
      - low

@@ -267,7 +267,8 @@ Power control). A receiver that is not held in reset with the block must not rea
 which ``rst_core_n`` falls. A fall inside the clock gate's latch window around a rising ``clk_core``
 edge can shorten that one pulse, which is harmless because the lanes are clamped and then reset
 before use (review finding G4). This holds for release 1.1
-(``make lane-probes-sim-eco``, and the goal ``bench_max_power_on_lane_edges`` of the ECO's sign-off).
+(``make lane-probes-sim-eco`` for the lane clocks, and the goal ``bench_max_core_reset_clear_edges`` of
+the ECO's sign-off for the pattern-block outputs).
 Release 1.0 let each lane get up to three ``clk_core`` edges at power-on before the synchronized
 ``rst_core_n`` cleared the lane clock enables (review finding G1), and ``make lane-probes-sim-eco-bad``
 shows them on its netlist.
@@ -397,8 +398,12 @@ which it is seen to fail.
    * - the top's Liberty views against flat timing
      - ``make views-check-liberty``
    * - release 1.1: no lane clock edge from power-on while ``rst_core_n`` is low, none before power-up
-     - ``make lane-probes-sim-eco`` (four-state and 200 random starts, patched RTL and the ECO's netlist);
-       sign-off command: goal ``bench_max_power_on_lane_edges`` of the ECO
+     - ``make lane-probes-sim-eco`` (four-state and 200 random starts, patched RTL and the ECO's netlist),
+       the project's own check, because the sign-off bench stays at the top's ports
+   * - release 1.1: the pattern-block outputs read 0 from the fall of ``rst_core_n``, with no ``clk_core``
+       edge between
+     - sign-off command: goal ``bench_max_core_reset_clear_edges`` of the ECO (0), on the RTL and both
+       netlists; ``make core-reset-clear-eco-bad`` reads at least 1 on the 1.0 RTL
    * - release 1.1 changes only what it must: no start cell moved or removed, ports, pins, outline and
        clock tree unchanged
      - sign-off command: ``frozen`` of the ECO, against the routed top of release 1.0

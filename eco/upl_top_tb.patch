@@ -85,7 +85,7 @@
    task automatic report_probes();
      $display("lane probes: %0d clamp openings checked, the shortest after a reset hold of %0d lane clock edges",
               clamp_openings, shortest_hold);
-@@ -351,6 +396,9 @@
+@@ -351,10 +396,85 @@
      end
    endtask
  
@@ -95,15 +95,92 @@
    task automatic report_probes();
    endtask
  `endif
-@@ -417,6 +465,7 @@
+ 
++  // Release 1.1's own figure, at the top's ports (review finding G2): after each fall of rst_core_n,
++  // the clk_core rising edges that still see a lane's pb_err_valid, pb_err or pb_lock away from 0.
++  // The clamps now close as rst_core_n falls, without a clock edge. Falls are counted from the
++  // first release of rst_core_n on, and each is listed with its phase after the last clk_core rise
++  // and the number of lanes that the bench holds to be checking at the fall.
++  bit core_reset_released;
++  bit clear_pending;
++  real core_reset_fall;
++  real last_core_rise;
++  int checking_at_fall;
++  int clear_edges;
++  int clear_most;
++  int clear_falls;
++  int clear_falls_checking;
++  string clear_list;
++
++  always @(posedge rst_core_n) begin
++    core_reset_released = 1'b1;
++  end
++
++  always @(negedge rst_core_n) begin
++    if (core_reset_released) begin
++      if (clear_pending && clear_edges > clear_most) begin
++        clear_most = clear_edges;
++      end
++      core_reset_fall = $realtime;
++      clear_pending = 1'b1;
++      clear_edges = 0;
++      clear_falls++;
++      checking_at_fall = 0;
++      for (int lane = 0; lane < LANES; lane++) begin
++        checking_at_fall += int'(checking[lane]);
++      end
++      if (checking_at_fall == LANES) begin
++        clear_falls_checking++;
++      end
++      clear_list = {clear_list, $sformatf(" %0.2f/%0d", $realtime - last_core_rise, checking_at_fall)};
++    end
++  end
++
++  // Outputs are read at the rising edge, before the edge's own updates. An edge in the time step of
++  // the fall is not counted.
++  always @(posedge clk_core) begin
++    if (clear_pending && $realtime > core_reset_fall) begin
++      if ({pb_err_valid, pb_err, pb_lock} === 24'd0) begin
++        clear_pending = 1'b0;
++        if (clear_edges > clear_most) begin
++          clear_most = clear_edges;
++        end
++      end else begin
++        clear_edges++;
++      end
++    end
++    last_core_rise = $realtime;
++  end
++
++  task automatic report_core_reset_clear();
++    if (clear_falls == 0) begin
++      return;
++    end
++    if (clear_pending) begin
++      $display("pb outputs still away from 0 at the end, %0d clk_core edges after the last fall of rst_core_n",
++               clear_edges);
++      if (clear_edges > clear_most) begin
++        clear_most = clear_edges;
++      end
++    end
++    $display("rst_core_n falls: %0d, %0d with every lane checking; phase after the last clk_core rise (ns)/lanes checking:%s",
++             clear_falls, clear_falls_checking, clear_list);
++    $display("FIGURE core_reset_clear_edges %0d", clear_most);
++  endtask
++
+   // search bookkeeping
+   int search_min [LANES];
+   int search_max [LANES];
+@@ -417,6 +537,8 @@
    endtask
  
    task automatic finish_run();
 +    end_power_on();
++    report_core_reset_clear();
      if (failures == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -1842,6 +1891,7 @@
+@@ -1842,6 +1964,7 @@
    task automatic power_up();
      longint start;
      logic [31:0] status;

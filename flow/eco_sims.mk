@@ -75,3 +75,27 @@ lane-probes-sim-eco-bad: eco-sources
 	      name, caught, runs, others, most; \
 	    exit (caught == 0) }' $(ECO_PROBES_BUILD)/old/*.log
 	@grep -H -m 1 "^FAIL.*at power-on" $(ECO_PROBES_BUILD)/old/*.log | head -n 3
+
+# The goal of release 1.1's sign-off configuration, bench_max_core_reset_clear_edges, seen to
+# discriminate: the patched bench against the 1.0 top's RTL, in a resets run whose first fall of
+# rst_core_n comes with every lane checking, must count at least one clk_core edge at which a lane's
+# pb_err_valid, pb_err or pb_lock is still away from 0. A run that prints no figure fails the step.
+ECO_CLEAR_BUILD = $(SIMS_BUILD)/core_reset_clear_eco
+ECO_CLEAR_TEST ?= +test=resets +seed=2
+
+.PHONY: core-reset-clear-eco-bad
+
+core-reset-clear-eco-bad: eco-sources
+	@$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command line, is not set in tools/tools.mk))
+	@mkdir -p $(ECO_CLEAR_BUILD)
+	@printf "%s\n" $(ECO_BENCH) $(TOP_FILES) tb/models/kit_cells.sv tb/models/fakeram_256x64.sv > $(ECO_CLEAR_BUILD)/old.f
+	$(SIM_RUN) -f $(ECO_CLEAR_BUILD)/old.f --top upl_top_tb $(ECO_CLEAR_TEST) > $(ECO_CLEAR_BUILD)/old.log 2>&1; \
+	  echo "exit $$?" >> $(ECO_CLEAR_BUILD)/old.log
+	@grep -E "^rst_core_n falls|^FIGURE core_reset_clear_edges|^BENCH|^exit" $(ECO_CLEAR_BUILD)/old.log
+	@awk -v name="1.0 RTL, patched bench, $(ECO_CLEAR_TEST)" ' \
+	  /^FIGURE core_reset_clear_edges / { seen = 1; figure = $$3 } \
+	  /^rst_core_n falls: / { checking = $$4 } \
+	  END { \
+	    if (!seen) { print name ": no core_reset_clear_edges figure"; exit 1 } \
+	    printf "%s: core_reset_clear_edges %d (the goal allows 0), falls with every lane checking %d\n", name, figure, checking; \
+	    exit (figure < 1 || checking < 1) }' $(ECO_CLEAR_BUILD)/old.log

@@ -20,7 +20,7 @@ SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top layout-eco signo
   floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad lane-probes-sim-bad \
   reset-x-sim-bad scan-shift-sim-bad scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad \
   ir-maps-bad views-check-lef-bad views-check-sdc-bad views-check-upf-bad views-check-liberty-bad bump-sources-check-bad \
-  clamp-check-eco-bad power-down-netlist-sim-eco-bad lane-probes-sim-eco-bad reset-x-sim-eco-bad scan-shift-sim-top-eco-bad \
+  clamp-check-eco-bad power-down-netlist-sim-eco-bad lane-probes-sim-eco-bad core-reset-clear-eco-bad reset-x-sim-eco-bad scan-shift-sim-top-eco-bad \
   flat-timing-eco-bad views-check-lef-eco-bad views-check-sdc-eco-bad views-check-upf-eco-bad views-check-liberty-eco-bad
 
 # The mutant proofs need only the sources and one core, so they run beside the other steps from the

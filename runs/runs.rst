@@ -325,3 +325,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      -
      - 0 in three draws
      -
+   * - ``eco_goal_1``
+     - lane ``272405be2588``, top ``870d38a8adae``, 1.1 ``7be2a6163f8a``
+     - the ECO's goal moved to ``bench_max_core_reset_clear_edges`` (measured at the top's ports; 0 on the patched RTL and both netlists, 3 on the 1.0 RTL); whole sign-off of the ECO with ``--record``: SIGNOFF PASS, not in release mode
+     - +9.2 ECO (sign-off)
+     - 0
+     - +8.0 ECO (sign-off, FF)
+     - 0
+     - 0
+     - die 134,420 um2

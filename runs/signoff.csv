@@ -32,6 +32,7 @@ upl_top,setup_slack_ns,0.061658
 upl_top,synth_cells,14764
 upl_top,timed_endpoints,30610
 upl_top,wire_length_um,353965
+upl_top_eco,bench_core_reset_clear_edges,0
 upl_top_eco,bench_correlators,12
 upl_top_eco,bench_error_latency_cycles,5
 upl_top_eco,bench_search_pairs_per_cycle,762.8
