@@ -72,7 +72,9 @@ falls, with the lanes stopped:
 
 A phase of 0.00 is a fall in the time step of a ``clk_core`` rise. The gate-level runs of the same
 check (synthesized and final netlists, three random starts and all ones each) print the same falls and
-0 in every run.
+0 in every run. Those runs have no cell delays, so the goal shows that the clamps close with no clock
+edge; the delay from the pin through the clamps is bounded by the constraints and judged by timing.
+Four phases in nine falls is a sample, not a sweep of the cycle.
 
 On the 1.0 RTL
 --------------
@@ -98,4 +100,6 @@ Runs
   ``bench_max_core_reset_clear_edges`` 0; ``mutants`` 28 of 30 and 19 of 20 as before, DRC 2,185 s,
   36 min in all. ``--record`` added ``bench_core_reset_clear_edges`` 0 to ``runs/signoff.csv``; the
   other 17 figures of the ECO were written again unchanged.
-- The release run with this configuration had not run when this record was written.
+- The release run with this configuration is ``make_signoff_7`` (``runs/make_signoff_7.rst``), from a
+  clean checkout of ``8f5a93f``: SIGNOFF PASS in release mode at the lane, the 1.0 top and the ECO, and
+  70 of 70 steps passed. That commit is release 1.1.

@@ -334,3 +334,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - die 134,420 um2
+   * - ``make_signoff_7``
+     - lane ``272405be2588``, top ``870d38a8adae``, 1.1 ``7be2a6163f8a``
+     - ``make release`` from a clean checkout of ``8f5a93f`` (release 1.1): SIGNOFF PASS in release mode at the lane, the 1.0 top and the ECO; 70 of 70 steps passed; all three layouts byte for byte
+     - +49.8 lane, +61.7 top, +9.2 ECO (sign-off)
+     - 0
+     - +12.2 lane, +7.9 top, +8.0 ECO (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
