@@ -139,4 +139,43 @@ times, so the port skew (49.4 ps in 1.1, 49.3 ps in 1.0), flat timing (+22.2 ps 
 hold at FF in 1.1), IR drop (VDDL 1.79%), SLVT share (7.36%) and Liberty view bounds (within 6.53 ps)
 are those of that run.
 
+The ECO's sign-off in that run (``build/make_signoff/signoff-eco.log``, its check lines and figures)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 55 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  design       14 of 14 items passed, 92 s
+   PASS  frozen       6 of 6 items passed, 119 s
+   PASS  placement    4 of 4 items passed, 138 s
+   PASS  equiv        6 of 6 items passed, 169 s
+   PASS  rtl          6 of 6 items passed, 201 s
+   PASS  crossings    15 of 15 items passed, 213 s
+   PASS  grid         9 of 9 items passed, 223 s
+   PASS  parasitics   3 of 3 items passed, 252 s
+   PASS  electrical   19 of 19 items passed, 253 s
+   PASS  slack        54 of 54 items passed, 254 s
+   PASS  corners      14 of 14 items passed, 256 s
+   PASS  macros       7 of 7 items passed, 507 s
+   PASS  exceptions   3 of 3 items passed, 568 s
+   PASS  clocks       24 of 24 items passed, 568 s
+   PASS  constrained  26 of 26 items passed, 569 s
+   PASS  sdc          30 of 30 items passed, 580 s
+   PASS  power        4 of 4 items passed, 618 s
+   PASS  bench        16 of 16 items passed, 629 s
+   PASS  coverage     3 of 3 items passed, 665 s
+   PASS  lvs          7 of 7 items passed, 716 s
+   PASS  routing      6 of 6 items passed, 789 s
+   PASS  gatesim      24 of 24 items passed, 976 s
+   PASS  ir           3 of 3 items passed, 1010 s
+   PASS  mutants      2 of 2 items passed, 1940 s
+   PASS  drc          3 of 3 items passed, 2867 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_search_pairs_per_cycle=762.8 bench_correlators=12 bench_error_latency_cycles=5 bench_core_reset_clear_edges=0 synth_cells=14801 die_area_um2=1.3442e+05 core_area_um2=1.3179e+05 cell_area_um2=3417 wire_length_um=3.5574e+05 power_mw=178.36 period_ns=1 setup_slack_ns=0.00916 hold_slack_ns=0.00803 timed_endpoints=30627 exceptions=15 excepted_endpoints=9252 max_delays_ns=29.6 search_pairs_per_correlator=63.567
+   SIGNOFF PASS upl_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
 Not run: DRC on other seeds than the default draw.
