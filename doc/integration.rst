@@ -12,14 +12,11 @@ below names the check that backs it, and the section Checks lists them.
 Views
 -----
 
-``make views`` writes the views of release 1.1 into ``build/views_eco/upl_top`` and
-``build/views_eco/upl_lane``, and those of release 1.0 into ``build/views/upl_top`` and
-``build/views/upl_lane``. The lane is the same in both releases, so its two folders hold the same
-files. The top of release 1.1 is the ECO on the routed top of release 1.0 (Specification, Lane clocks
-and RTL freeze): its views are written by the same steps from the ECO's layout, and its IR-drop maps
-come from the ECO's own sign-off run. Each folder holds a ``MANIFEST.txt`` that gives every view's size
-and SHA-256, the make step and script that wrote it, and the commit. Chip integration takes the views
-of release 1.1.
+``make views`` writes the views of release 2.0 into ``build/views/upl_top`` and
+``build/views/upl_lane``. Release 2.0 is built from one RTL, in which the lane clock gates and the
+clamps follow ``rst_core_n`` (Specification, Lane clocks and RTL freeze). Each folder holds a
+``MANIFEST.txt`` that gives every view's size and SHA-256, the make step and script that wrote it, and
+the commit.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +67,7 @@ The arcs of ``rst_core_n``, of ``hresetn`` towards ``clk_core`` and of ``hrdata`
 ``clk_core`` hold no clock latency, because the block's constraints bound these paths by
 ``set_max_delay -ignore_clock_latency``. The chip must bound them in the same way.
 
-In release 1.1 the views also hold combinational arcs from ``rst_core_n`` to ``pb_lock``,
+The views also hold combinational arcs from ``rst_core_n`` to ``pb_lock``,
 ``pb_err_valid`` and ``pb_err``, through the clamps. The block bounds these paths to one period less
 the outputs' 550 ps, and the chip bounds them in the same way.
 
@@ -157,9 +154,9 @@ mode. Pin sides and layers are given in the interface document's port tables.
      - 350 ps in, 550 ps out
    * - ``rst_core_n``
      - none
-     - asynchronous, synchronized inside; every path from it is bounded to one period, which in
-       release 1.1 also covers the lane clock gates and, less the outputs' 550 ps, the clamps'
-       paths to the pattern-block ports
+     - asynchronous, synchronized inside; every path from it is bounded to one period, which also
+       covers the lane clock gates and, less the outputs' 550 ps, the clamps' paths to the
+       pattern-block ports
      - asynchronous
 
 Setup and hold are met at SS and FF in every mode with these budgets (sign-off command, checks
@@ -256,22 +253,26 @@ synchronizer.
      - releases the lane reset after 64 lane clock edges, then, 4 cycles later, the clamps, and sets READY when the settings are loaded
 
 After reset, POWER reads 0x3, so the lanes start powered down in this sense, and step 3 brings them up.
-From power-on no lane gets a ``clk_core`` edge while ``rst_core_n`` is low, whether or not ``clk_core``
-runs, because ``rst_core_n`` holds every lane clock gate off by itself (Specification, Lane clocks).
-After the reset no lane gets an edge until step 3, and a lane whose supply is off never gets one. The
-lanes come out of power-up through a synchronous reset of 64 clock edges. The chip must hold
-``rst_core_n`` low from power-on until VDD is stable and for at least its minimum length (Resets). A
+The chip must hold ``rst_core_n`` low from power-on until VDD is stable and for at least its minimum
+length with ``clk_core`` running, and ``hresetn`` low until ``hclk`` has run for at least 4 cycles
+(Resets). ``hclk`` may start after ``rst_core_n`` has risen, because ``hresetn`` then resets the
+``hclk`` side, and its ``clk_core`` synchronizer holds the power control's LANE_RST synchronizer at 1
+until LANE_RST itself has been set at an ``hclk`` edge. No check of the project starts ``hclk`` that
+late. While ``rst_core_n`` is low no lane gets a ``clk_core`` edge, whether or not ``clk_core`` runs,
+because ``rst_core_n`` holds every lane clock gate off by itself (Specification, Lane clocks). For the
+time after the rise, the enable registers behind the gates must have been cleared by ``clk_core`` edges
+during the reset (Resets). After the resets no lane gets an edge until step 3, and a lane whose supply
+is off never gets one. The lanes come out of power-up through a synchronous reset of 64 clock edges. A
 fall of ``rst_core_n`` with the lanes running stops every lane clock after the pulse under way and
 closes the clamps at once, so the pattern-block outputs fall to 0 without a clock edge (Interface,
 Power control). A receiver that is not held in reset with the block must not read them in the cycle in
 which ``rst_core_n`` falls. A fall inside the clock gate's latch window around a rising ``clk_core``
-edge can shorten that one pulse, which is harmless because the lanes are clamped and then reset
-before use (review finding G4). This holds for release 1.1
-(``make lane-probes-sim-eco`` for the lane clocks, and the goal ``bench_max_core_reset_clear_edges`` of
-the ECO's sign-off for the pattern-block outputs).
-Release 1.0 let each lane get up to three ``clk_core`` edges at power-on before the synchronized
-``rst_core_n`` cleared the lane clock enables (review finding G1), and ``make lane-probes-sim-eco-bad``
-shows them on its netlist.
+edge can shorten that one pulse, which is harmless because the lanes are clamped and then reset before
+use (review finding G4). ``make lane-probes-sim`` checks the lane clocks from power-on, and the goal
+``bench_max_core_reset_clear_edges`` of the top's sign-off checks the pattern-block outputs. Release
+1.0 let each lane get up to three ``clk_core`` edges at power-on before the synchronized ``rst_core_n``
+cleared the lane clock enables (review finding G1), and ``make lane-probes-sim-bad`` shows them on its
+RTL.
 
 Clamps
 ------
@@ -286,10 +287,28 @@ Resets
 ------
 
 Every register is reset synchronously, because the kit's scan flip-flops have no asynchronous reset.
-Both reset inputs are synchronized inside the block, so they may be asserted and released at any time in
-the clock cycle, as long as every low pulse lasts its minimum length below. In release 1.1
-``rst_core_n`` also drives the lane clock gates and the clamps directly, so a shorter pulse at the
-block's pin can stop the lane clocks for part of a cycle without a reset (review finding G3).
+Both reset inputs are synchronized inside the block, so they may be asserted and released at any time
+in the clock cycle, as long as every low pulse lasts its minimum length below. The minimum lengths
+count cycles of running clocks. ``clk_core`` must run for at least 16 cycles while ``rst_core_n`` is
+low, because the synchronized reset asserts only on its edges. If ``clk_core`` is stopped through the
+whole reset, the lane clock enable registers keep their power-on values, and lanes can take clock edges
+after ``rst_core_n`` rises. ``hclk`` must likewise run while ``hresetn`` is low. ``rst_core_n`` also
+drives the lane clock gates and the clamps directly, so the chip must keep every low pulse at the
+block's pin to its minimum length.
+
+A shorter pulse of ``rst_core_n`` that spans two or more rising ``clk_core`` edges, counted from the
+first that meets the fall with set-up margin, and also two rising ``hclk`` edges still resets the top
+and the lanes, and no lane takes a clock edge before its reset. A pulse that spans fewer ``hclk`` edges
+can reset the ``clk_core`` side alone. CORE_RESET then stays 0 and the ``hclk`` ends of the crossings
+keep their state, so a lane's settings group can be left with no update to resend and READY stays 0 for
+that lane, or for every lane if this happens to PRELOAD. The last command written to a lane can also be
+delivered again, in which case a CLEAR loads the counters with PRELOAD, and the lane's status registers
+can keep their values from before the pulse until its status next changes. Software that finds READY at
+0 for a lane with POWER = 0 and CORE_RESET = 0, once the power-up sequence has had time to end, must
+assert ``hresetn`` and set the block up again. A write to one of that lane's settings registers, or to
+PRELOAD_LO, loads the group again and brings READY back, but leaves the counters and the status
+registers as they are. What a shorter pulse does to the lane clocks and the pattern-block outputs is
+given in the specification (Specification, Short pulses; review finding G3).
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +319,7 @@ block's pin can stop the lane clocks for part of a cycle without a reset (review
      - effect
    * - ``hresetn``
      - 4 ``hclk`` cycles
-     - resets the AHB-Lite slave and every ``hclk`` register, POWER to 0x3, so the lanes stop and are reset again when LANE_RST is cleared
+     - resets the AHB-Lite slave and every ``hclk`` register, POWER to 0x3. Through its ``clk_core`` synchronizer it also stops the lane clocks and closes the clamps within a few ``clk_core`` cycles, with no ``hclk`` edge needed (Interface, Power control), and the lanes are reset again when LANE_RST is cleared
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles and 4 ``hclk`` cycles, whichever is longer
      - resets every ``clk_core`` register of the top, counters included, stops the lane clocks and sets CORE_RESET; setting, PRELOAD, SNAPSHOT and command writes end in ERROR while it lasts
@@ -338,6 +357,12 @@ with the register clock gates on their functional enables. Both clocks shift in 
 path of its registers, so neither reset input disturbs the shift. VDDL must be on for any test that
 passes the lanes.
 
+When test mode ends, the registers still hold the scanned-in state, and the lane clock gates and the
+clamps follow their enable registers again as soon as ``test_mode`` falls. ``test_mode`` must therefore
+fall only while ``rst_core_n`` and ``hresetn`` are low, ``scan_en`` is 0 and both clocks run, and both
+resets must then stay low for their minimum lengths (Resets). Otherwise the lanes run from the
+scanned-in state, and the clamps can open.
+
 Estimates
 ---------
 
@@ -357,11 +382,10 @@ Estimates
 Checks
 ------
 
-``make signoff`` rebuilds both levels from a clean checkout, then the ECO of release 1.1 on the routed
-top, runs the sign-off command at the lane, at the top and on the ECO (``signoff/upl_top_eco.toml``),
-writes the views and runs the project's own checks. The checks on layouts and netlists of the top run
-on both releases, those of release 1.1 as ``make CHECK-eco``, and each own check has a bad input on
-which it is seen to fail.
+``make signoff`` rebuilds both levels from a clean checkout, runs the sign-off command at the lane and
+at the top, writes the views and runs the project's own checks. Each own check has a bad input on
+which it is seen to fail. Where that input is an earlier release, its RTL is made from the patches in
+``tests/releases`` on a copy, and the check runs on the copy's RTL.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +403,6 @@ which it is seen to fail.
      - sign-off command: ``ir``; ``make ir-maps``
    * - power-down and power-up sequence, counters kept, no unknown top output
      - ``make power-down-sim`` (RTL), ``make power-down-netlist-sim`` (routed top's netlist)
-   * - no lane clock edge while LANE_RST is set, 64 clocked cycles of lane reset
-     - ``make lane-probes-sim``
    * - clamps on every lane output, in VDD rows
      - ``make clamp-check``
    * - no unknown control output after the resets at their minimum lengths
@@ -397,15 +419,15 @@ which it is seen to fail.
      - ``make views-check-upf``
    * - the top's Liberty views against flat timing
      - ``make views-check-liberty``
-   * - release 1.1: no lane clock edge from power-on while ``rst_core_n`` is low, none before power-up
-     - ``make lane-probes-sim-eco`` (four-state and 200 random starts, patched RTL and the ECO's netlist),
-       the project's own check, because the sign-off bench stays at the top's ports
-   * - release 1.1: the pattern-block outputs read 0 from the fall of ``rst_core_n``, with no ``clk_core``
-       edge between
-     - sign-off command: goal ``bench_max_core_reset_clear_edges`` of the ECO (0), on the RTL and both
-       netlists; ``make core-reset-clear-eco-bad`` reads at least 1 on the 1.0 RTL
-   * - release 1.1 changes only what it must: no start cell moved or removed, ports, pins, outline and
-       clock tree unchanged
-     - sign-off command: ``frozen`` of the ECO, against the routed top of release 1.0
-   * - release 1.1's netlist equals the patched RTL
-     - sign-off command: ``equiv`` and ``rtl`` of the ECO
+   * - no lane clock edge from power-on while ``rst_core_n`` is low and none before power-up, none while
+       LANE_RST is set, 64 clocked cycles of lane reset before a clamp opens
+     - ``make lane-probes-sim``: four-state and 200 random starts on the RTL and the top's final
+       netlist. Bad inputs: the 1.0 RTL (edges at power-on) and lane clocks that never stop
+   * - no lane clock edge after a fall of ``rst_core_n`` before the lane's reset is asserted, with
+       pulses of 2 to 3 cycles at four phases and every lane checking
+     - ``make short-pulse-sim`` (figure ``core_reset_lane_edges``, 0), RTL and final netlist, three
+       seeds each. Bad input: the 1.1 RTL, which reads 1
+   * - the pattern-block outputs read 0 from the fall of ``rst_core_n``, with no ``clk_core`` edge
+       between
+     - sign-off command: goal ``bench_max_core_reset_clear_edges`` (0), on the RTL and both netlists;
+       ``make core-reset-clear-bad`` reads at least 1 on the 1.0 RTL

@@ -29,7 +29,7 @@ Top-level ports
      - async
      - north
      - M5
-     - core reset, active low, synchronized inside; also stops the lane clocks and closes the clamps directly (release 1.1)
+     - core reset, active low, synchronized inside; also stops the lane clocks and closes the clamps directly
    * - ``hclk``
      - in
      -
@@ -390,7 +390,7 @@ STATUS fields:
 - SNAP_BUSY is set by an accepted SNAPSHOT write and cleared when the copy has been made in ``clk_core`` and that has been seen in ``hclk``.
 - CORE_RESET is 1 while the ``clk_core`` side is in reset, as seen through a synchronizer.
 - CLAMP_ACTIVE is 1 while the clamps hold the lane outputs, as seen through a synchronizer. It is 0 in test mode.
-- READY[k] is 1 when lane k is out of reset and its settings have been loaded since the last reset of either clock domain.
+- READY[k] is 1 when lane k is out of reset and its settings and PRELOAD have been loaded since the last reset of either clock domain.
 
 Lane arrays
 ~~~~~~~~~~~
@@ -533,7 +533,9 @@ CLAMP_EN and LANE_RST are set at reset. Both reach ``clk_core`` through synchron
    * - clamps released and READY set in ``clk_core``, if CLAMP_EN = 0 and the settings are loaded
      - t + 70
 
-A ``clk_core`` reset stops the lane clocks and, because the synchronized LANE_RST reads as 1 during it, keeps them stopped until LANE_RST is seen as 0 after the reset. The lanes then pass the sequence above. In release 1.1 ``rst_core_n`` itself stops every lane clock and closes every clamp while it is low, without a clock edge. The lane clock pulse under way when it falls is completed, and ``pb_lock``, ``pb_err_valid`` and ``pb_err`` fall to 0 without a clock edge, within one ``clk_core`` period less their 550 ps budget, so the pattern block's first capture that would have repeated a lane's last result reads 0. A pulse of ``rst_core_n`` must last its minimum length (Specification, Resets). In release 1.0 the lane clocks stopped and the clamps closed when the synchronized reset acted, two or three edges after the fall. An ``hresetn`` sets CLAMP_EN and LANE_RST, so the lanes stop and are reset again when LANE_RST is cleared.
+A ``clk_core`` reset stops the lane clocks and, because the synchronized LANE_RST reads as 1 during it, keeps them stopped until LANE_RST is seen as 0 after the reset. The lanes then pass the sequence above. ``rst_core_n`` itself stops every lane clock and closes every clamp while it is low, without a clock edge. The lane clock pulse under way when it falls is completed, and ``pb_lock``, ``pb_err_valid`` and ``pb_err`` fall to 0 without a clock edge, within one ``clk_core`` period less their 550 ps budget, so the pattern block's first capture that would have repeated a lane's last result reads 0. After ``rst_core_n`` rises, the synchronized reset keeps the lane clocks stopped until the power control has cleared their enables, so a lane clock starts again only with the lane held in reset. A pulse of ``rst_core_n`` must last its minimum length (Specification, Resets), and what a shorter one does is given in the specification (Specification, Short pulses).
+
+An ``hresetn`` sets CLAMP_EN and LANE_RST at the next ``hclk`` edge. Its own ``clk_core`` synchronizer also resets the power control's LANE_RST synchronizer to 1, so LANE_RST is seen as 1 no later than the third ``clk_core`` edge after the fall of ``hresetn`` (the fourth if the fall meets the synchronizer's set-up window at the first), with no ``hclk`` edge needed. From there the lane clocks stop and the clamps close as in the table above. The lanes are reset again when LANE_RST is cleared.
 
 Software powers the lanes down by writing CLAMP_EN = 1 and LANE_RST = 1, reading STATUS until CLAMP_ACTIVE = 1, and then having VDDL turned off. After VDDL is back, it writes POWER = 0 and waits for READY. The top's outputs and counters never depend on VDDL while CLAMP_ACTIVE = 1.
 

@@ -155,7 +155,7 @@ Clock-domain crossings
      - two-flop synchronizer
    * - ``hresetn``
      - to ``clk_core``
-     - two-flop reset synchronizer, resets the ``clk_core`` ends of every handshake
+     - two-flop reset synchronizer, resets the ``clk_core`` ends of every handshake and the power control's LANE_RST synchronizer
    * - ``rst_core_n``
      - to ``clk_core`` and ``hclk``
      - two-flop reset synchronizer in each domain
@@ -178,7 +178,7 @@ Every register is reset synchronously, because the kit's scan flip-flops have no
    * - ``hresetn``
      - the AHB-Lite slave, all ``hclk`` registers (settings to their reset values, POWER to CLAMP_EN = 1 and LANE_RST = 1)
      - 4 ``hclk`` cycles
-     - its synchronized copy clears the ``clk_core`` ends of every handshake. LANE_RST = 1 then holds the lanes in reset. Every settings group is loaded again after it.
+     - its synchronized copy clears the ``clk_core`` ends of every handshake and sets the power control's LANE_RST synchronizer, so the lane clocks stop with no ``hclk`` edge needed (Interface, Power control). LANE_RST = 1 then holds the lanes in reset. Every settings group is loaded again after it.
    * - ``rst_core_n``
      - all ``clk_core`` registers of the top: counters, snapshots, shadows, power control; the lane clocks stop, and the lanes are reset once their clocks run again
      - 16 ``clk_core`` cycles and 4 ``hclk`` cycles, whichever is longer
@@ -188,7 +188,7 @@ Every register is reset synchronously, because the kit's scan flip-flops have no
      - 64 lane clock cycles after LANE_RST is seen as 0
      - READY[k] is 0 and the clamps are active while it lasts. The lane clock is stopped while LANE_RST is seen as 1
 
-The minimum lengths cover the two-flop synchronizers into the other domain and the release of every handshake, with one cycle of margin in each. A reset shorter than its minimum length is not supported. No port accepts a transfer while the logic behind it is in reset: AHB-Lite transfers are served from the first ``hclk`` edge after ``hresetn`` rises, lane commands need READY, and the partition ignores its inputs during ``rst_n``.
+The minimum lengths cover the two-flop synchronizers into the other domain and the release of every handshake, with one cycle of margin in each. They are counted in cycles of running clocks, which the chip must provide while the reset is low (Integration notes, Resets). A reset shorter than its minimum length is not supported. No port accepts a transfer while the logic behind it is in reset: AHB-Lite transfers are served from the first ``hclk`` edge after ``hresetn`` rises, lane commands need READY, and the partition ignores its inputs during ``rst_n``.
 
 Power domains
 -------------
@@ -293,18 +293,47 @@ Registers that hold their value in most cycles are clocked through a clock gate,
      - reset, or SNAPSHOT for that segment
    * - ``upl_power``
      - release counter, 7 bits
-     - reset, a lane reset request while the count is not 0, or a lane clock cycle before the count ends
+     - reset, a lane reset request while the count is not 0, or a cycle with every lane clock enable register set before the count ends
 
 Each lane's settings shadow has a new-value flag beside it, set in the first cycle in which the shadow holds a newly loaded value (its reset value included). The flag drives the lane's ``cfg_load`` pin, and the lane loads its settings registers in the second cycle after the shadow. The lane also loads them in every cycle of its reset, which is how it takes them after power-up.
 
 Lane clocks
 ~~~~~~~~~~~
 
-Each lane's ``clk_core`` pin is driven by a clock gate of its own in the top (``g_lane[k].u_lane_clock_gate``). Its test enable is ``test_mode``, so every lane clock runs during scan shift and capture. Its enable is one register per lane in the power control, and from release 1.1 that register and ``rst_core_n`` together. The register is cleared by the ``clk_core`` reset and follows the synchronized LANE_RST request inverted. The synchronizer of that request resets to "request asserted", so a ``clk_core`` reset alone never lets a lane clock pulse while LANE_RST is 1. The release counter of the power control counts only cycles in which the lane clocks run, so the 64 cycles of lane reset are 64 edges at the lane. The timing seen at the registers is given in the interface document (Interface, Power control).
+Each lane's ``clk_core`` pin is driven by a clock gate of its own in the top (``g_lane[k].u_lane_clock_gate``). Its test enable is ``test_mode``, so every lane clock runs during scan shift and capture. Its enable comes from the power control (``upl_power``) and is the lane's enable register ANDed with ``rst_core_n`` and with the synchronized ``clk_core`` reset inverted. The register is cleared by the ``clk_core`` reset and follows the synchronized LANE_RST request inverted. The synchronizer of that request resets to "request asserted", so a ``clk_core`` reset alone never lets a lane clock pulse while LANE_RST is 1. The synchronized ``hresetn`` resets it as well, because LANE_RST itself is set only at an ``hclk`` edge, and at power-on ``hclk`` can start after ``rst_core_n`` has risen. An ``hresetn`` therefore stops the lane clocks through its own ``clk_core`` synchronizer. The release counter of the power control counts cycles in which every lane's enable register is set. Outside a ``clk_core`` reset a lane clock edge follows each such cycle, so the 64 cycles of lane reset are 64 edges at every lane. The timing seen at the registers is given in the interface document (Interface, Power control).
 
-While ``rst_core_n`` is low, the enable of every lane clock gate is low, from power-on and with no ``clk_core`` edge needed. The register alone cannot do this, because the kit's flip-flops have no asynchronous reset: it comes up at random and is cleared only by the synchronized reset, two or three edges later (review finding G1). ``rst_core_n`` therefore also enters each gate's enable directly, and each lane's clamp enable as well, so that a lane stopped in mid-operation does not go on showing its last outputs to the pattern block (review finding G2). The gate's latch is open while ``clk_core`` is low, so a fall of ``rst_core_n`` while the clock is high leaves the pulse under way whole and stops the next one, and a fall while the clock is low stops the next pulse. ``rst_core_n`` is held low for at least 16 ``clk_core`` cycles (Resets), so every enable register is clear before it rises and the rise never opens a gate. An assertion in ``upl_top`` checks this at every rise in the benches. A lane clock therefore starts only from its register, in the low phase before a rising edge, and its first pulse is whole.
+While ``rst_core_n`` is low, the enable of every lane clock gate is low, from power-on and with no ``clk_core`` edge needed. The register alone cannot do this, because the kit's flip-flops have no asynchronous reset: it comes up at random and is cleared only by the synchronized reset, two or three edges later (review finding G1). ``rst_core_n`` therefore enters each gate's enable directly. It also enters each lane's clamp enable, so that a lane stopped in mid-operation does not go on showing its last outputs to the pattern block (review finding G2). The gate's latch is open while ``clk_core`` is low, so a fall of ``rst_core_n`` while the clock is high leaves the pulse under way whole and stops the next one, and a fall while the clock is low stops the next pulse.
 
-A fall of ``rst_core_n`` inside the latch's setup and hold window around a rising ``clk_core`` edge can leave the latch between states and shorten that one pulse. Any gate that stops a clock without a clock edge has such a window. The same fall closes the clamps, and each lane is held in reset for 64 edges once its clock runs again (Interface, Power control), so such a pulse changes nothing that is used. In release 1.0 the gate's enable was the register alone, and release 1.1 adds ``rst_core_n`` to the gate and clamp enables as an ECO on the released layout (RTL freeze).
+After ``rst_core_n`` rises, the synchronized reset holds the gates closed until the enable registers are clear, so the rise of a pulse that has reached the synchronizer's second stage never opens a gate. The registers are cleared by the third ``clk_core`` edge after the fall, and the synchronized reset lasts until the second edge after the rise. A lane clock therefore starts again only from its register, in the low phase before a rising edge, with the lane held in reset for 64 edges, and its first pulse is whole.
+
+Short pulses
+~~~~~~~~~~~~
+
+A pulse of ``rst_core_n`` shorter than its minimum length (Resets) is not supported. What it does to the lane clocks depends on how many rising ``clk_core`` edges it spans, because the reset synchronizer takes the fall at the first edge and passes it on at the second. Edges are counted from the first one that meets the fall with set-up margin. An edge that meets the fall inside the synchronizer's set-up window can miss it, so a pulse whose fall lies in that window can act as one that spans an edge fewer. Every pulse longer than two cycles and that window spans two edges counted in this way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - pulse
+     - lane clocks
+   * - spans no rising edge
+     - the synchronizer misses it. The lane clocks stop for the length of the pulse, and the lanes go on with no reset.
+   * - spans one rising edge
+     - the gates open again at the rise. Each lane takes one clock edge with its reset still released, as after a missed pulse, and is then stopped and reset by the synchronized reset.
+   * - spans two rising edges or more
+     - the gates stay closed until the enable registers are clear, and the lane clocks start again through the power control's sequence, with the lanes in reset.
+
+The clamps close at the fall of every pulse. Their enable registers are set by the synchronized reset at the edge after it asserts, which is the third edge after the fall, counted as above. A pulse that rises before that edge, one shorter than about three cycles, opens the clamps again from its rise until that edge, so the pattern block can capture each lane's last result in that time, where a reset of the minimum length gives 0. After a pulse that the synchronizer misses the clamps simply open again at the rise. The clamps leave out the synchronized reset because it would add a path from the synchronizer across the strip to the pattern-block ports.
+
+The first two rows remain open (review finding G3). A fix for the second would need the synchronizer's first stage in the gate enable, which would break the two-flop synchronizer that the sign-off check of the crossings requires. The first row also holds a pulse that the gates see and the synchronizer misses, because in the layout they sample ``rst_core_n`` at different instants of the cycle. The third row is checked with every lane checking, at pulses of 2, 2.5 and 3 cycles and four phases of ``clk_core``, on the RTL and the top's final netlist (Integration notes, Checks). These simulations have no set-up window, so they do not show a fall that an edge misses.
+
+The ``hclk`` side sees a short pulse only if its own synchronizer takes it. A pulse that it misses resets the ``clk_core`` side alone, and the integration notes give what that leaves behind and what software must then do (Integration notes, Resets).
+
+Gate glitch
+~~~~~~~~~~~
+
+A fall of ``rst_core_n`` inside the latch's setup and hold window around a rising ``clk_core`` edge can leave the latch between states and shorten that one pulse (review finding G4). Any gate that stops a clock without a clock edge has such a window. The same fall closes the clamps, and each lane is held in reset for 64 edges once its clock runs again (Interface, Power control), so such a pulse changes nothing that is used.
 
 Floorplan
 ---------
@@ -363,4 +392,4 @@ Budgets
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``dbdfc0e``, the last change to ``rtl/``. An earlier freeze at ``dcc2393`` held through the first sign-off of both levels. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. The sign-off command's ``coverage`` check measures the gated RTL at every landing in CI, against a bar of 90% at each level (figures in the README). A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message. Release 1.1 leaves ``rtl/`` as it is, so that ``make`` still builds the databases of release 1.0. Its one change, the lane clock gates' enable (Lane clocks), is the patch ``eco/upl_top.patch``, which ``make`` applies to a copy, and the bench's changes are ``eco/upl_top_tb.patch``. The ECO's netlist is synthesized from that copy, and the layout change is a scripted stage on the routed 1.0 top (``flow/top_eco.tcl``).
+The RTL of release 1.0 was frozen at commit ``dbdfc0e``. An earlier freeze at ``dcc2393`` held through the first sign-off of both levels. Clock gating of the whole design (Clock gating, Lane clocks) and the lane's ``cfg_load`` port came after it, because the requirements ask for clock gating throughout and that RTL gated only the search, the correlators and the tracker's block. The sign-off command's ``coverage`` check measures the gated RTL at every landing in CI, against a bar of 90% at each level (figures in the README). A later change to ``rtl/`` must give its reason from a report, a review finding or a failing test in its commit message. Release 1.1 changed the lane clock gates' and clamps' enables as an ECO on the routed 1.0 top, with its RTL change as a patch applied to a copy. Release 2.0 is built again from one RTL: the change of release 1.1, the synchronized reset in the gate enables and the synchronized ``hresetn`` on the LANE_RST synchronizer (Lane clocks) are in ``rtl/``, and no patch is applied to it. The sources of releases 1.0 and 1.1 are kept as patches against this RTL and bench in ``tests/releases``, which ``make`` applies to copies for the bad inputs of the project's own checks.

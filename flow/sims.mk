@@ -110,35 +110,3 @@ scan-shift-sim-top-bad: scan-shift-top-build
 	! $(SCAN_TOP_RUN) +top_chains=$(TOP_BUILD)/scan_chains.txt +scan_en_low > $(SCAN_TOP_BUILD)/run_scan_en_low.log 2>&1
 	@grep -E "SCAN-SHIFT" $(SCAN_TOP_BUILD)/run_scan_en_low.log | head -n 3
 	@grep -q "SCAN-SHIFT FAIL .*scan_out" $(SCAN_TOP_BUILD)/run_scan_en_low.log
-
-# the top bench with checks at the lanes' own ports (no clock edge to a lane while LANE_RST is set,
-# a reset hold of 64 lane clock edges before a clamp opens, at most three edges at power-on), from
-# a four-state start and from three random register states
-PROBES_BUILD = $(SIMS_BUILD)/lane_probes
-PROBES_F     = $(TOP_FILES) tb/models/kit_cells.sv tb/models/fakeram_256x64.sv tb/upl_top_tb.sv
-PROBES_SEEDS = 1 2 3
-
-.PHONY: lane-probes-sim lane-probes-sim-bad
-
-$(PROBES_BUILD)/top.f: FORCE
-	@$(if $(SIM_RUN),,$(error SIM_RUN, the simulator's command line, is not set in tools/tools.mk))
-	@mkdir -p $(@D)
-	@printf "%s\n" -D LANE_PROBES --timescale 1ns/1ps $(PROBES_F) > $@
-
-probe_run = $(SIM_RUN) -f $(1) --top upl_top_tb +test=power_sequence +seed=$(2) $(3) > $(4) 2>&1; \
-  rc=$$?; grep -E "^(lane probes|BENCH|FAIL)" $(4) | head -n 6; \
-  test $$rc -eq 0 && grep -q "^BENCH PASS" $(4) && ! grep -q "^FAIL" $(4)
-
-lane-probes-sim: $(PROBES_BUILD)/top.f
-	$(call probe_run,$<,1,,$(PROBES_BUILD)/four_state.log)
-	$(foreach seed,$(PROBES_SEEDS),$(call probe_run,$<,$(seed),$(call SIM_RANDOM_START,upl_top,$(seed)),$(PROBES_BUILD)/random_$(seed).log) && ) true
-
-# a copy of the RTL whose lane clocks never stop must fail
-lane-probes-sim-bad: $(PROBES_BUILD)/top.f
-	@mkdir -p $(PROBES_BUILD)/bad
-	sed 's/lane_clock_on <= {8{~reset_request}};/lane_clock_on <= 8'"'"'hff;/' rtl/upl_power.sv > $(PROBES_BUILD)/bad/upl_power.sv
-	@! cmp -s rtl/upl_power.sv $(PROBES_BUILD)/bad/upl_power.sv || { echo "the fault was not applied"; exit 1; }
-	sed 's|^rtl/upl_power.sv$$|$(PROBES_BUILD)/bad/upl_power.sv|' $< > $(PROBES_BUILD)/bad/top.f
-	! $(SIM_RUN) -f $(PROBES_BUILD)/bad/top.f --top upl_top_tb +test=power_sequence +seed=1 > $(PROBES_BUILD)/bad.log 2>&1
-	@grep -m 3 "^FAIL" $(PROBES_BUILD)/bad.log
-	@grep -q "^FAIL.*after LANE_RST was set" $(PROBES_BUILD)/bad.log

@@ -2,7 +2,7 @@
 
 usage: views_manifest.py LEVEL FOLDER
 
-LEVEL is upl_lane, upl_top, or upl_top_eco for the top of release 1.1, which the ECO writes.
+LEVEL is upl_lane or upl_top.
 """
 
 import fnmatch
@@ -12,10 +12,10 @@ import subprocess
 import sys
 
 level, folder = sys.argv[1], pathlib.Path(sys.argv[2])
-stage = {"upl_lane": "make final-lane", "upl_top": "make final-top", "upl_top_eco": "make layout-eco"}[level]
+stage = {"upl_lane": "make final-lane", "upl_top": "make final-top"}[level]
 source = f"build/{level}/final.odb"
-layout_script = {"upl_lane": "lane_final.tcl", "upl_top": "top_final.tcl", "upl_top_eco": "top_eco.tcl"}[level]
-design = "upl_top" if level == "upl_top_eco" else level
+layout_script = {"upl_lane": "lane_final.tcl", "upl_top": "top_final.tcl"}[level]
+design = level
 
 # first match wins
 makers = [
@@ -31,7 +31,7 @@ makers = [
     ("upl_top.lef", "make views (flow/top_views.tcl)"),
     ("*.sdc", f"make views (flow/views_sdc.tcl) from constraints/ and {source}"),
     ("*.upf", "copied from upf/"),
-    ("ir/*", f"make ir-maps{'-eco' if level == 'upl_top_eco' else ''} (scripts/ir_maps.py) from the sign-off command's IR-drop run"),
+    ("ir/*", "make ir-maps (scripts/ir_maps.py) from the sign-off command's IR-drop run"),
 ]
 
 views = sorted(path for path in folder.rglob("*")
@@ -49,8 +49,7 @@ try:
 except (OSError, subprocess.CalledProcessError):
     commit = "unknown (no git checkout)"
 
-release = " of release 1.1 (the ECO)" if level == "upl_top_eco" else ""
-lines = [f"# {design} hand-off views{release}, written by flow/views_manifest.py at commit {commit}",
+lines = [f"# {design} hand-off views, written by flow/views_manifest.py at commit {commit}",
          "# file  bytes  sha256  made by"]
 for path in views:
     name = path.relative_to(folder).as_posix()

@@ -1,6 +1,8 @@
 module upl_power (
   input  logic       clk_core,
   input  logic       rst,
+  input  logic       host_rst,
+  input  logic       rst_core_n,
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic       clamp_en,
@@ -10,7 +12,7 @@ module upl_power (
   output logic       lane_rst_n,
   output logic       clamp_active,
   output logic [7:0] clamp_n,
-  output logic [7:0] lane_clock_on,
+  output logic [7:0] lane_clock_enable,
   output logic [7:0] ready
 );
 
@@ -22,6 +24,8 @@ module upl_power (
   logic [6:0] release_count;
   logic       settled;
   logic [7:0] lane_clamp;
+  logic [7:0] lane_clock_on;
+  logic       core_running;
 
   // requests from POWER
   upl_sync u_clamp_sync (
@@ -32,12 +36,14 @@ module upl_power (
   );
 
   // a core reset reads as a lane reset request, so the lane clocks stay off
-  // through it and do not pulse while LANE_RST is set
+  // through it and do not pulse while LANE_RST is set. The host reset clears it
+  // too, because LANE_RST itself is reset only on an hclk edge, and at power-on
+  // hclk may start after rst_core_n has risen.
   upl_sync #(
     .RESET_VALUE (1'b1)
   ) u_reset_sync (
     .clk (clk_core),
-    .rst (rst),
+    .rst (rst | host_rst),
     .d   (lane_rst),
     .q   (reset_request)
   );
@@ -52,8 +58,16 @@ module upl_power (
     end
   end
 
-  // a lane clock edge follows every cycle in which its enable register is set
+  // the release count follows the enable registers, and a lane clock edge follows every cycle in
+  // which they are set while the core is out of reset
   assign clock_running = &lane_clock_on;
+
+  // rst_core_n stops the lane clocks at once, without a clock edge, because the enable registers
+  // come up at random at power-on and clear only with the synchronized reset. The synchronized
+  // reset keeps them stopped after a short pulse until the registers clear, so that the rise of
+  // rst_core_n never opens a gate.
+  assign core_running      = rst_core_n & ~rst;
+  assign lane_clock_enable = lane_clock_on & {8{core_running}};
 
   // lane reset, held for 64 lane clock edges past the request
   // the clamps and READY wait four cycles more, for the lane's pin register
@@ -123,6 +137,9 @@ module upl_power (
   // test mode opens the clamps after these registers and not at their input,
   // because they are scan flops and would switch the clamps on the chains
   // during shift
-  assign clamp_n = ~lane_clamp | {8{test_mode}};
+  // rst_core_n also closes the clamps at once, as it stops the lane clocks, so that a lane stopped
+  // in mid-operation does not go on showing its last outputs. The synchronized reset is left out
+  // here: it would add a path from the synchronizer across the strip to the pattern-block ports.
+  assign clamp_n = (~lane_clamp & {8{rst_core_n}}) | {8{test_mode}};
 
 endmodule

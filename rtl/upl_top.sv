@@ -70,7 +70,7 @@ module upl_top #(
   logic        lane_rst_n;
   logic        clamp_active;
   logic [7:0]  clamp_n;
-  logic [7:0]  lane_clock_on;
+  logic [7:0]  lane_clock_enable;
   logic [7:0]  ready_core;
   logic [7:0]  ready;
   logic [7:0]  settings_loaded;
@@ -234,6 +234,8 @@ module upl_top #(
   upl_power u_power (
     .clk_core        (clk_core),
     .rst             (core_rst),
+    .host_rst        (host_rst_core),
+    .rst_core_n      (rst_core_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .clamp_en        (clamp_en),
@@ -243,7 +245,7 @@ module upl_top #(
     .lane_rst_n      (lane_rst_n),
     .clamp_active    (clamp_active),
     .clamp_n         (clamp_n),
-    .lane_clock_on   (lane_clock_on),
+    .lane_clock_enable (lane_clock_enable),
     .ready           (ready_core)
   );
 
@@ -301,10 +303,11 @@ module upl_top #(
     logic [47:0] errors_count;
     logic        errors_wrap;
 
-    // lane clock, stopped while LANE_RST is set, and running in test mode for scan
+    // lane clock, stopped while LANE_RST is set or the core is in reset, and running in test
+    // mode for scan
     upl_clock_gate u_lane_clock_gate (
       .clk         (clk_core),
-      .enable      (lane_clock_on[k]),
+      .enable      (lane_clock_enable[k]),
       .test_enable (test_mode),
       .gated_clk   (lane_clk)
     );
