@@ -34,3 +34,8 @@ set_input_delay {*}$core_clock -max 600 [all_inputs -no_clocks]
 set_input_delay {*}$core_clock -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$core_clock -max 700 [all_outputs]
 set_output_delay {*}$core_clock -min 0 [all_outputs]
+
+# the results reach the pattern block through the top's clamps, whose enable rst_core_n closes
+# without a clock edge. hold delay that the top added after the clamps would also delay that
+# closing, so the results carry 45 ps of hold margin from here and the delay sits in the lane.
+set_output_delay {*}$core_clock -min -45 [get_ports {res_valid res_err res_lock}]

@@ -55,3 +55,25 @@ power-down-sim-bad: power-down-build
 	! vvp -n $(POWER_DOWN_BUILD)/upl_power_down.vvp +skip_isolation > $(POWER_DOWN_BUILD)/run_bad.log 2>&1
 	@grep -E "POWER-DOWN|^FATAL" $(POWER_DOWN_BUILD)/run_bad.log | head -n 4
 	@grep -q "POWER-DOWN FAIL .*unknown pattern-block" $(POWER_DOWN_BUILD)/run_bad.log
+
+# spare cells: counted on the final layout of each level, each input tied, each output open, on its
+# level's supply and within reach of every cell; the map is a hand-off view. CI runs the same check
+# on the placed layouts (SPARE_STAGE=placed).
+SPARE_STAGE ?= final
+
+.PHONY: spare-check spare-check-top spare-check-bad
+
+spare-check:
+	$(PYTHON) scripts/check_spares.py $(LANE_BUILD)/$(SPARE_STAGE).def flow/upl_lane.mk ""
+	$(PYTHON) scripts/spare_map.py $(LANE_BUILD)/$(SPARE_STAGE).def $(LANE_BUILD)/spare_map.tsv $(LANE_BUILD)/spare_summary.txt
+
+spare-check-top: $(TOP_LANE_LEF)
+	$(PYTHON) scripts/check_spares.py $(TOP_BUILD)/$(SPARE_STAGE).def flow/upl_top.mk TOP_ $(TOP_LANE_LEF)
+	$(PYTHON) scripts/spare_map.py $(TOP_BUILD)/$(SPARE_STAGE).def $(TOP_BUILD)/spare_map.tsv $(TOP_BUILD)/spare_summary.txt \
+	  $(TOP_LANE_LEF)
+
+spare-check-bad:
+	@mkdir -p $(LANE_BUILD)
+	! $(PYTHON) scripts/check_spares.py tests/cases/spares_bad.def flow/upl_lane.mk "" > $(LANE_BUILD)/spare_check_bad.txt
+	@cat $(LANE_BUILD)/spare_check_bad.txt
+	@test $$(grep -c '^FAIL' $(LANE_BUILD)/spare_check_bad.txt) -eq 8

@@ -10,6 +10,10 @@ FLAT_SESSIONS  = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),f
 FLAT_INPUTS    = $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(LANE_BUILD)/final.v $(LANE_BUILD)/final.spef
 FLAT_BAD_LANE  = g_lane[3].u_lane
 
+# release 2.0 holds 30 ps of setup and 10 ps of hold over zero, at every corner and mode
+FLAT_SETUP_MARGIN ?= 30
+FLAT_HOLD_MARGIN  ?= 10
+
 .PHONY: flat-inputs flat-timing flat-timing-bad $(FLAT_SESSIONS)
 
 # the finished layouts are read as they stand, so that the check never starts a layout run
@@ -22,6 +26,7 @@ flat-inputs:
 $(FLAT_SESSIONS): flat-%: flat-inputs
 	@mkdir -p $(FLAT_BUILD)/$*
 	@env TOP_BUILD=$(TOP_BUILD) LANE_BUILD=$(LANE_BUILD) FLAT_CORNER=$(word 1,$(subst -, ,$*)) \
+	  FLAT_SETUP_MARGIN=$(FLAT_SETUP_MARGIN) FLAT_HOLD_MARGIN=$(FLAT_HOLD_MARGIN) \
 	  FLAT_MODE=$(word 2,$(subst -, ,$*)) FLAT_OUT=$(FLAT_BUILD)/$* \
 	  /usr/bin/time -f "%e %M" -o $(FLAT_BUILD)/$*/usage.txt \
 	  $(PNR) flow/flat_timing.tcl > $(FLAT_BUILD)/$*/run.log 2>&1; \

@@ -244,10 +244,13 @@ close $report
 # verdict
 set setup_end [worst_end max]
 set hold_end [worst_end min]
-if {$setup_wns < 0} {
+# the margins that the release holds over zero slack, 0 unless given
+set setup_margin [expr {[info exists ::env(FLAT_SETUP_MARGIN)] ? $::env(FLAT_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(FLAT_HOLD_MARGIN)] ? $::env(FLAT_HOLD_MARGIN) : 0}]
+if {$setup_wns < $setup_margin} {
   lappend failures setup
 }
-if {$hold_wns < 0} {
+if {$hold_wns < $hold_margin} {
   lappend failures hold
 }
 foreach side {max min} {

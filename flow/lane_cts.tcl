@@ -133,7 +133,7 @@ report_corners cts
 
 # timing repair at both corners, functional mode first
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 
 # scan shift paths get their own hold repair. the clock is deleted first, so that the mode's

@@ -1,6 +1,8 @@
 source flow/lane_setup.tcl
 
 read_db $build/pdn.odb
+source flow/spares.tcl
+insert_spares
 
 # repair keeps to the cells that synthesis may use, and leaves registers and clock gates alone
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* DHL* DLL* ICG*}

@@ -128,7 +128,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst

@@ -75,7 +75,7 @@ close $report
 
 # ties left with no load
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -7,21 +7,17 @@ SIGNOFF_JOBS   ?= 8
 SIGNOFF_FLAGS  ?=
 SIGNOFF_BUILD   = $(BUILD)/make_signoff
 
-# the top's layout and every check on it take the routed lane's views, the ECO starts from the
-# routed top of 1.0, and the hand-off views take the IR-drop maps of the sign-off runs
-SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top layout-eco signoff-eco ir-maps ir-maps-eco views \
+# the top's layout and every check on it take the routed lane's views, and the hand-off views take the
+# IR-drop maps of the sign-off runs
+SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top ir-maps views \
   picture-lane-routed picture-top-routed \
-  floorplan-check floorplan-check-top upf-check power-down-sim power-down-netlist-sim lane-probes-sim reset-x-sim \
-  scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report \
+  floorplan-check floorplan-check-top spare-check spare-check-top upf-check power-down-sim power-down-netlist-sim \
+  lane-probes-sim short-pulse-sim reset-x-sim scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report \
   views-check-lef views-check-sdc views-check-upf views-check-liberty bump-sources-check \
-  clamp-check-eco power-down-netlist-sim-eco lane-probes-sim-eco reset-x-sim-eco scan-shift-sim-top-eco \
-  flat-timing-eco clock-report-eco bump-sources-check-eco \
-  views-check-lef-eco views-check-sdc-eco views-check-upf-eco views-check-liberty-eco \
-  floorplan-check-bad floorplan-check-top-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad lane-probes-sim-bad \
+  floorplan-check-bad floorplan-check-top-bad spare-check-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad \
+  lane-probes-sim-bad short-pulse-sim-bad core-reset-clear-bad \
   reset-x-sim-bad scan-shift-sim-bad scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad \
-  ir-maps-bad views-check-lef-bad views-check-sdc-bad views-check-upf-bad views-check-liberty-bad bump-sources-check-bad \
-  clamp-check-eco-bad power-down-netlist-sim-eco-bad lane-probes-sim-eco-bad core-reset-clear-eco-bad reset-x-sim-eco-bad scan-shift-sim-top-eco-bad \
-  flat-timing-eco-bad views-check-lef-eco-bad views-check-sdc-eco-bad views-check-upf-eco-bad views-check-liberty-eco-bad
+  ir-maps-bad views-check-lef-bad views-check-sdc-bad views-check-upf-bad views-check-liberty-bad bump-sources-check-bad
 
 # The mutant proofs need only the sources and one core, so they run beside the other steps from the
 # start and are counted at the end.

@@ -47,7 +47,7 @@ report_lane_clocks
 
 # timing repair at both corners, functional mode first
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 
 # scan shift paths get their own hold repair

@@ -1,6 +1,8 @@
 source flow/top_setup.tcl
 
 read_db $build/pdn.odb
+source flow/spares.tcl
+insert_spares
 hold_lane_output_nets
 read_constraints constraints/upl_top_func.sdc
 source $platform/setRC.tcl
@@ -17,10 +19,13 @@ global_placement -density $::env(PLACE_DENSITY)
 source flow/top_scan_stitch.tcl
 source flow/scan_enable_tree.tcl
 source flow/top_clamp_tree.tcl
+source flow/top_clamp_reset.tcl
 global_connect
 
 # timing-driven placement of the stitched design
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+source flow/top_clamp_gates.tcl
+source flow/top_clamp_reset_repair.tcl
 
 # the chains again, in the order of the final places, so that a hop seldom leaves its clock leaf
 source flow/top_scan_stitch.tcl
@@ -29,6 +34,9 @@ estimate_parasitics -placement
 repair_design
 
 repair_timing -setup
+foreach net $clamp_reset_nets {
+  $net setDoNotTouch 0
+}
 detailed_placement
 global_connect
 

@@ -50,7 +50,7 @@ estimate_parasitics -global_routing
 report_corners route_global
 
 # repair on the global routes at both corners
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 global_route -congestion_report_file $build/route_congestion.rpt -verbose
 report_north_channel

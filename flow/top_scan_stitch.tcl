@@ -179,7 +179,7 @@ close $report
 
 # ties left with no load
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -197,7 +197,7 @@ set found 1
 while {$found} {
   set found 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set net [[$inst findITerm Y] getNet]
     if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
     odb::dbInst_destroy $inst

@@ -1,9 +1,9 @@
 # The trees below the taps differ in depth with their registers and gates, so the top's registers
-# beside one lane can arrive 100 ps or more before those beside another, which the port budgets
+# beside one lane can arrive 100 ps or more after those beside another, which the port budgets
 # can't allow. Each tap whose registers arrive early is delayed at its root by delay buffers, until
-# their mean arrival is nearest to the mean of the taps' means, timed at the slow corner on the
-# placed tree. Later taps are left as they are, since the clamp enables beside the lanes launch into
-# the pattern-block outputs' budget.
+# their mean arrival is nearest to that of the latest tap, timed at the slow corner on the placed
+# tree. The lanes' branches are then delayed by as much as the taps' target moved from the taps'
+# mean, so that the lanes' own registers stay level with the top's.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -45,7 +45,8 @@ dict for {k net} $register_taps {
     dict set tap_means $k [mean $arrivals]
   }
 }
-set target [mean [dict values $tap_means]]
+set level [mean [dict values $tap_means]]
+set target [tcl::mathfunc::max {*}[dict values $tap_means]]
 
 # The clamp enables launch into the pattern-block outputs' 550 ps budget, so they keep the tap's
 # own timing: they are hung on the tap's root, ahead of the delay buffers.
@@ -77,7 +78,7 @@ dict for {k tap_mean} $tap_means {
   set clamp_pins [clamp_enable_pins $last]
   set count 0
   set now $tap_mean
-  while {$count < 6} {
+  while {$count < 8} {
     set name clk_tap_delay_${k}_[expr {$count + 1}]
     set inst [odb::dbInst_create $block $delay_master $name]
     set out [odb::dbNet_create $block ${name}_out]
@@ -114,16 +115,59 @@ dict for {k tap_mean} $tap_means {
   puts [format "clock tap %d: registers at %.1f ps mean, %.1f ps after %d delay buffers, target %.1f ps" \
     $k $tap_mean $now $count $target]
 }
+# Each lane's branch gets delay buffers ahead of its driver, one at a time, until the lane pin has
+# moved by as much as the target moved from the taps' mean.
+proc pin_arrival {pin} {
+  get_property [get_pins [string map {[ \\[ ] \\]} $pin]] arrival_max_rise
+}
+set lane_shift [expr {$target - $level}]
+foreach {k lane_net} $taps {
+  set driver [[$lane_net getFirstOutput] getInst]
+  set lane [lindex $lanes $k 1]
+  set start [pin_arrival [$lane getName]/clk_core]
+  set now $start
+  set count 0
+  while {$count < 8} {
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set name clk_lane_delay_${k}_[expr {$count + 1}]
+    set inst [odb::dbInst_create $block $delay_master $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    $input disconnect
+    $input connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    $inst setLocation [expr {int([lindex $lane_x $k])}] $trunk_y
+    $inst setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set trial [pin_arrival [$lane getName]/clk_core]
+    if {abs($trial - $start - $lane_shift) >= abs($now - $start - $lane_shift)} {
+      $input disconnect
+      $input connect $net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+      estimate_parasitics -placement
+      break
+    }
+    set now $trial
+    incr count
+  }
+  puts [format "lane clock %d: pin at %.1f ps, %.1f ps after %d delay buffers, shift %.1f ps" \
+    $k $start $now $count $lane_shift]
+}
+
 # Each lane's clamp enable registers get a chain of their own from the tap's root, timed to the
-# target and not to their tap's tree: later, the enables miss the pattern-block outputs' budget
-# through the clamps, and 20 ps earlier they fell 54 ps from the port registers' mean.
-set clamp_target $target
+# taps' mean before balancing and not to their tap's tree. The pattern-block outputs' budget counts
+# from the mean arrival over the top's registers and the lanes' pins, which lies near that mean, and
+# the enables launch into it through the clamps.
+set clamp_target $level
 dict for {k pins} $clamp_taps {
   if {![llength $pins]} continue
   set last [dict get $register_taps $k]
   set count 0
   set now 0.0
-  while {$count < 8} {
+  while {$count < 12} {
     set name clk_clamp_delay_${k}_[expr {$count + 1}]
     set inst [odb::dbInst_create $block $delay_master $name]
     set out [odb::dbNet_create $block ${name}_out]
@@ -149,7 +193,8 @@ dict for {k pins} $clamp_taps {
 
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clk_tap_delay_* [$inst getName]] || [string match clk_clamp_delay_* [$inst getName]]} {
+  if {[string match clk_tap_delay_* [$inst getName]] || [string match clk_clamp_delay_* [$inst getName]]
+      || [string match clk_lane_delay_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }

@@ -6,6 +6,15 @@ synth = "build/upl_lane/synth.v"
 def = "build/upl_lane/final.def"
 gds = "build/upl_lane/final.gds"
 
+# margins held over the specification's bars
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 [[mode]]
 name = "func"
 sdc = ["constraints/upl_lane_func.sdc"]
