@@ -38,14 +38,18 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# the lanes' own registers stand level with the mean over all the top's registers, as the trunk's
+# delay chains put them, and a tap with few registers moves that mean little
 set tap_means [dict create]
+set all_arrivals {}
 dict for {k net} $register_taps {
   set arrivals [register_arrivals $net]
   if {[llength $arrivals]} {
     dict set tap_means $k [mean $arrivals]
+    lappend all_arrivals {*}$arrivals
   }
 }
-set level [mean [dict values $tap_means]]
+set level [mean $all_arrivals]
 set target [tcl::mathfunc::max {*}[dict values $tap_means]]
 
 # The clamp enables launch into the pattern-block outputs' 550 ps budget, so they keep the tap's
@@ -157,11 +161,18 @@ foreach {k lane_net} $taps {
     $k $start $now $count $lane_shift]
 }
 
-# Each lane's clamp enable registers get a chain of their own from the tap's root, timed to the
-# taps' mean before balancing and not to their tap's tree. The pattern-block outputs' budget counts
-# from the mean arrival over the top's registers and the lanes' pins, which lies near that mean, and
-# the enables launch into it through the clamps.
-set clamp_target $level
+# Each lane's clamp enable registers get a chain of their own from the tap's root, timed to the mean
+# arrival that the port budgets count from and not to their tap's tree. The enables launch into the
+# pattern-block outputs' budget through the clamps, and the lanes' clock pins pull that mean below
+# the balanced taps.
+set ::clock_tree_built 1
+read_constraints constraints/upl_top_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clamp_target [mean_clock_arrival clk_core ss]
+
+# The placed estimate reads these chains later than the routed tree does (545 to 550 ps placed, 510
+# to 515 ps routed at SS), so each chain aims past the mean by CLAMP_CLOCK_ALLOWANCE.
 dict for {k pins} $clamp_taps {
   if {![llength $pins]} continue
   set last [dict get $register_taps $k]
@@ -185,7 +196,7 @@ dict for {k pins} $clamp_taps {
     incr count
     set last $out
     set now $trial
-    if {$trial >= $clamp_target - 10.0} break
+    if {$trial >= $clamp_target + $::env(CLAMP_CLOCK_ALLOWANCE)} break
   }
   puts [format "clock tap %d: %d clamp enable registers at %.1f ps after %d delay buffers, target %.1f ps" \
     $k [llength $pins] $now $count $clamp_target]
