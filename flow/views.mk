@@ -1,5 +1,6 @@
 # hand-off views of both levels: abstract, timing views per corner, netlists, parasitics per corner,
-# layout, constraints per mode, power intent and IR-drop maps, each level in a folder of its own.
+# layout, constraints per mode, power intent, IR-drop maps and the spare-cell map, each level in a
+# folder of its own.
 # Timing views are written one corner a session from the func constraints without set_driving_cell.
 
 VIEWS_BUILD  ?= $(BUILD)/views
@@ -33,6 +34,8 @@ views-lane:
 	$(call view_spef,$(LANE_BUILD)/final.spef,$(LANE_HANDOFF)/upl_lane)
 	cp $(LANE_BUILD)/final.def $(LANE_HANDOFF)/upl_lane.def
 	cp $(LANE_BUILD)/final.gds $(LANE_HANDOFF)/upl_lane.gds
+	$(PYTHON) scripts/spare_map.py $(LANE_BUILD)/final.def $(LANE_HANDOFF)/upl_lane_spares.tsv \
+	  $(LANE_HANDOFF)/upl_lane_spares.txt
 	cp upf/upl_lane.upf $(LANE_HANDOFF)/
 	for mode in func shift; do \
 	  env LANE_BUILD=$(LANE_BUILD) VIEW_LEVEL=upl_lane VIEW_MODE=$$mode VIEW_OUT=$(LANE_HANDOFF)/upl_lane_$$mode.sdc \
@@ -54,6 +57,8 @@ views-top:
 	$(call view_spef,$(TOP_BUILD)/final.spef,$(TOP_HANDOFF)/upl_top)
 	cp $(TOP_BUILD)/final.def $(TOP_HANDOFF)/upl_top.def
 	cp $(TOP_BUILD)/final.gds $(TOP_HANDOFF)/upl_top.gds
+	$(PYTHON) scripts/spare_map.py $(TOP_BUILD)/final.def $(TOP_HANDOFF)/upl_top_spares.tsv \
+	  $(TOP_HANDOFF)/upl_top_spares.txt $(TOP_LANE_LEF)
 	cp upf/upl_top.upf $(TOP_HANDOFF)/
 	for corner in SS FF TT; do \
 	  env TOP_BUILD=$(TOP_BUILD) VIEW_DIR=$(TOP_HANDOFF) VIEW_CORNER=$$corner $(PNR) flow/top_views.tcl \

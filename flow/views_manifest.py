@@ -31,11 +31,14 @@ makers = [
     ("upl_top.lef", "make views (flow/top_views.tcl)"),
     ("*.sdc", f"make views (flow/views_sdc.tcl) from constraints/ and {source}"),
     ("*.upf", "copied from upf/"),
+    ("*_spares.tsv", f"make views, scripts/spare_map.py from build/{level}/final.def"),
+    ("*_spares.txt", f"make views, scripts/spare_map.py from build/{level}/final.def"),
     ("ir/*", "make ir-maps (scripts/ir_maps.py) from the sign-off command's IR-drop run"),
 ]
 
 views = sorted(path for path in folder.rglob("*")
-               if path.is_file() and path.suffix not in (".log", ".txt") or path.match("ir/summary.txt"))
+               if path.is_file() and path.suffix not in (".log", ".txt") or path.match("ir/summary.txt")
+               or path.match("*_spares.txt"))
 if not views:
     sys.exit(f"no views in {folder}")
 
