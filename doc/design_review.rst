@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. The plan of release 2.0, the respin that writes 1.1 into the RTL and adds spare cells and margin, was reviewed before work began (P1 to P5). A review of 2.0 worked the same cases and more through its RTL with benches of its own: ``hclk`` or ``clk_core`` starting late, pulses of one to three cycles that one clock domain misses, both resets in either order, a reset in each step of the power sequences, and the way out of test mode (J1 to J6). Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -141,17 +141,17 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Chip power-on with VDDL off and ``rst_core_n`` and ``hresetn`` low from the start: the lane clock enable registers come up at random and keep their value until the synchronized core reset clears them, so a lane can get a clock edge at each of the first three ``clk_core`` edges with its supply off (1 or 2 edges at some lane in each of three random starts of the top, and 3 edges in 9 of 200 random starts of the power control alone). The integration notes said then that a lane whose supply is off never gets a clock edge.
      - low
      - Release 1.0 kept the RTL and stated the bound of three edges. Release 1.1 holds every lane clock gate off while ``rst_core_n`` is low, because only an input that is already low at power-on can stop the gates before the synchronized reset has had the clock edges it needs to clear the enable registers. The gate's enable is its enable register ANDed with ``rst_core_n``, one AND2 beside each gate fed from the input buffer of ``rst_core_n``, and a reset of the minimum length clears the registers before ``rst_core_n`` rises.
-     - ``make lane-probes-sim-eco``: the lane probes from a four-state start and 200 random starts on the patched RTL and on the ECO's routed netlist, with no lane clock edge before power-up, and ``make lane-probes-sim-eco-bad``, in which the same probe fails on the 1.0 netlist. The sign-off bench stays at the top's ports, where no lane clock pin shows, so this is the project's own check, and ``make signoff`` runs both.
+     - ``make lane-probes-sim``: the lane probes from a four-state start and 200 random starts on the RTL and on the top's final netlist, with no lane clock edge before power-up, and ``make lane-probes-sim-bad``, in which the same probe fails on a copy of the 1.0 RTL. The sign-off bench stays at the top's ports, where no lane clock pin shows, so this is the project's own check, and ``make signoff`` runs both. In release 1.1 the same checks ran on the patched RTL and the ECO's netlist.
    * - G2
      - Found in the review of release 1.1: ``rst_core_n`` falls with every lane checking. The lane clocks now stop at once, but the clamps close only when the synchronized reset acts, three ``clk_core`` edges later, so each lane's last result stays on ``pb_err_valid``, ``pb_err`` and ``pb_lock`` for up to three cycles. The pattern block sees one word reported up to three times, in place of the words that follow. Top ``resets`` fails with seeds 1 to 3 on the patched RTL and on the ECO's routed netlist (lane 5 shows ``pb_err_valid`` in cycle 11672 with no valid word driven 5 cycles earlier) and passes on release 1.0.
      - high
      - Release 1.1 also ANDs each lane's clamp enable register with ``rst_core_n`` ahead of the gate that opens the clamps in test mode, one AND2 beside that gate, so a lane's outputs read 0 within the bound that the constraints put on every path from ``rst_core_n`` (one period, less the ports' 550 ps budget). The pattern-block outputs then fall without a clock edge when ``rst_core_n`` falls, as the interface document and the integration notes state. The power intent is unchanged, because each strategy names the lane's first clamp pin, which the same enable tree drives. With the change top ``resets`` (seeds 1 to 6), ``power`` and ``power_sequence`` pass on the RTL, and the ECO's sign-off bench passes on the RTL and both netlists.
-     - top ``resets`` with seeds 1 to 3, as the ECO's sign-off configuration runs it on the RTL and the netlists; its goal ``bench_max_core_reset_clear_edges`` of 0 (``clk_core`` rising edges after a fall of ``rst_core_n`` that still see a lane output away from 0, measured by the bench at the top's ports), which ``make core-reset-clear-eco-bad`` reads as 3 on the 1.0 RTL
+     - top ``resets`` with seeds 1 to 3, on the RTL and both netlists; the goal ``bench_max_core_reset_clear_edges`` of 0 in the top's sign-off configuration (``clk_core`` rising edges after a fall of ``rst_core_n`` that still see a lane output away from 0, measured by the bench at the top's ports), which ``make core-reset-clear-bad`` reads as 3 on a copy of the 1.0 RTL
    * - G3
      - Found in the review of release 1.1: a ``rst_core_n`` pulse shorter than its minimum length. The gates now see the pin directly, and on the routed ECO at SS lane 0's gate samples it 0.28 ns later in the cycle than the first stage of the synchronizer, lane 7's 0.14 ns later (538 and 677 ps from the pin to the gates, whose clock arrives at 271 ps, against 76 ps to the synchronizer, whose clock arrives at 526 ps). With that offset modelled in the RTL, a pulse of 0.35 ns that falls 0.1 ns after the synchronizer's sampling instant costs every lane one clock edge with no reset, and the top bench with every lane checking then reports errors on every lane. A pulse shorter than about three cycles that the synchronizer does see ends before the enable registers are cleared, so ``rst_core_n`` opens the gates again at an arbitrary instant. Release 1.0 ignored a pulse that its synchronizer missed.
      - low
-     - The integration notes require every low pulse of ``rst_core_n`` at the block's pin to last its minimum length, because it now drives the lane clock gates directly, and no longer say that both resets may be asserted and released at any time.
-     - none, because a reset shorter than its minimum length is outside the specification
+     - The integration notes require every low pulse of ``rst_core_n`` at the block's pin to last its minimum length, because it now drives the lane clock gates directly, and no longer say that both resets may be asserted and released at any time. Release 2.0 closes the part that shows without delays (P3); the routed offset and a pulse that spans one edge stay open.
+     - ``make short-pulse-sim`` for the part that 2.0 closes; none for the rest, because a reset shorter than its minimum length is outside the specification
    * - G4
      - Found in the review of release 1.1: ``rst_core_n`` falls with the lanes running, inside the set-up window of a lane gate's latch. In a transistor simulation of the kit's ICGx2 cell at SS (0.63 V, 100 C, 4 fF load), an enable that falls 18.86523 ps before the clock's rising edge gives a pulse that peaks between 0.15 and 0.46 V at the gate's output, which is a runt at the lane's clock pin. The fall is asynchronous, so no constraint keeps it out of that window.
      - low
@@ -167,3 +167,58 @@ The plan was reviewed against the requirements before design work began. Each fi
      - high
      - M8 and M9 straps as wide and close as the rules allow (1.9 um, each net every 8.7 um), the feed points written from the layout under 25 um pads, and a check that they match it. VDDL then drops 1.79% and VSS 1.27%, estimates with a thin margin.
      - the sign-off command's ``ir`` check with ``power.sources``, ``make bump-sources-check``, ``runs/ir_bumps_1.rst``
+   * - P1
+     - Review of the 2.0 plan: a spare flip-flop with a tied clock reads as an unclocked register to sign-off's constraint check and the flow's endpoint checks, and the scan swap, the stitcher and the floorplan check expect every flip-flop on a chain.
+     - medium
+     - The spare mix holds no flip-flop. Each cluster holds two AND2, an OR2, a NAND2, a NOR2, two inverters, two buffers, an AOI21, an OAI21 and an AO22 (with an inverter, a multiplexer, which the kit's libraries lack), and a low and a high tie that hold every input. The stitcher and the clock-tree step skip dont-touch cells, so they leave the spares and their ties.
+     - ``make spare-check`` and ``make spare-check-top`` on the final layouts (30 and 32 clusters, no flip-flop), the early sign-off of both placed levels and CI's spare check on them; ``make spare-check-bad``
+   * - P2
+     - Review of the 2.0 plan: the grid's straps are at the widest and closest that the rules allow, and the bump split trades VDDL against VSS, so no drop can be promised below the top's 1.8%.
+     - low
+     - No aim is set below the specification's limits. The README gives the drop on VDDL, VSS and VDD at the top, and the lane's VDDL drop with the top's, against the 2.4% that 3% at 1.25 times the power leaves, all as estimates.
+     - the sign-off command's ``ir`` check at both levels in the release run
+   * - P3
+     - Review of the 2.0 plan: G4 and the part of G3 that rests on the routed offset between the lane gates and the synchronizer cannot be shown by a bench without delays. The part of G3 that shows at zero delay is a pulse of ``rst_core_n`` of one to three cycles that the synchronizer sees but that ends before the enable registers clear.
+     - medium
+     - Release 2.0 ANDs the synchronized core reset into each lane clock gate's enable, so a pulse that has reached the synchronizer's second stage keeps the gates closed until the enable registers clear. A pulse that spans one ``clk_core`` edge still reopens the gates at its rise, as a missed pulse does, because only the first stage knows of it in time, and logic on a first stage breaks the synchronizer's structure. That case, G4 and the routed offset stay open.
+     - ``make short-pulse-sim`` (pulses of 2, 2.5 and 3 cycles at four phases, lane probes, RTL and final netlist) and ``make short-pulse-sim-bad``, which fails on the 1.1 RTL with one edge a lane (``runs/fold_2_0.rst``)
+   * - P4
+     - Review of the 2.0 plan: 1.1 reached +9.2 ps on the paths from ``rst_core_n`` through the clamps to the pattern-block ports only through its ECO stage.
+     - medium
+     - The top's placement gives the clamps' ``rst_core_n`` a buffer and net of its own, repaired alone with the wire of the upper layers, and puts each lane's clamp enable register and gates above that lane's clamps, so the long wire lies on ``rst_core_n``'s own net. The lanes carry the hold delay of their result ports (45 ps of hold margin in the lane's constraints), so the top adds no hold buffer after the clamps, where it also delayed the closing.
+     - ``runs/margin_1.rst``; the sign-off command's ``slack`` check and the goal ``setup_slack_ns`` of at least 30 ps
+   * - P5
+     - Review of the 2.0 plan: each own check needs a bad input that it is seen failing on, and the checks of 1.1 took the 1.0 netlist and the ECO's patches as theirs.
+     - medium
+     - The way back from 2.0 to 1.0 and to 1.1 is a set of patches in ``tests/releases/``, written by ``make_patches.sh`` there and applied to copies; the bad inputs take the RTL copies, since every failure they show appears on the RTL.
+     - ``make lane-probes-sim-bad``, ``make short-pulse-sim-bad`` and ``make core-reset-clear-bad`` in ``make signoff`` and CI
+   * - J1
+     - Review of 2.0: power-on with ``rst_core_n`` and ``hresetn`` low and ``hclk`` starting only after ``rst_core_n`` rises. CLAMP_EN and LANE_RST are reset only on an ``hclk`` edge, and their synchronizers in the power control only by the core reset, so the lanes follow the POWER register's power-up value: 195 lane clock edges a lane, and clamps open for 126 cycles in one start, in 3 of 6 random starts.
+     - medium
+     - The synchronized host reset also clears the LANE_RST synchronizer, whose reset value requests a lane reset, so the lanes stay stopped until software powers them up. An ``hresetn`` now stops the lanes through its ``clk_core`` synchronizer without an ``hclk`` edge.
+     - the review's own bench, 0 edges in the three failing starts after the fix; the lane probes and the top bench (``power_sequence``, ``resets``) pass on the changed RTL
+   * - J2
+     - Review of 2.0: ``clk_core`` stopped through the whole of a ``rst_core_n`` reset. The synchronized reset never asserts, so after the rise the gates follow the enable registers' random values (1 to 3 edges a lane in 4 of 8 random starts).
+     - low
+     - The integration notes require ``clk_core`` to run for at least 16 cycles while ``rst_core_n`` is low, and limit the statement that no lane gets an edge whether or not ``clk_core`` runs to the time while ``rst_core_n`` is low.
+     - none, because a reset without its clock is outside the integration notes
+   * - J3
+     - Review of 2.0: a ``rst_core_n`` pulse of two to three ``clk_core`` cycles that no ``hclk`` edge sees resets the ``clk_core`` side alone. A lane's settings crossing can be left without an update to resend, so READY stays 0 for that lane, and the last command is delivered again.
+     - low
+     - The integration notes say what such a pulse leaves and that software must assert ``hresetn`` and set the block up again; a pulse of the minimum length spans both clocks.
+     - none, because the pulse is shorter than its minimum length
+   * - J4
+     - Review of 2.0: ``test_mode`` falls with both resets high, so the lanes run from the scanned-in state (1,600 lane clock edges in 200 ns in 3 of 6 starts, and the clamps open in one).
+     - low
+     - The integration notes' scan section requires ``test_mode`` to fall only while both resets are low, ``scan_en`` is 0 and both clocks run, and the resets to stay low for their minimum lengths after it.
+     - none
+   * - J5
+     - Review of 2.0: the release counter still counts cycles of the enable registers, and its comment and the specification called them lane clock edges. A pulse that the gates see and the synchronizer misses removes a lane edge that the counter still counts.
+     - low
+     - The comment and the specification now say what the counter counts. The lane probes count real edges.
+     - ``make lane-probes-sim``
+   * - J6
+     - Review of 2.0: a pulse whose fall meets the synchronizer's set-up window at the first edge it spans is seen one edge later, so a pulse of just over two cycles can act as one that spans one edge.
+     - low
+     - The specification's short-pulse table counts edges from the first that meets the fall with set-up margin.
+     - none, because a zero-delay simulation has no set-up window
