@@ -2,8 +2,10 @@
 
 UPF_LEFS_COMMON = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
                   $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+# synthesis may drive part of a lane's clamps through an inverter pair, so the top's enables are
+# traced with the cells' views, as on the final netlist
 UPF_TOP_INPUTS  = UPF_TOP=upl_top UPF_NETLIST=$(TOP_BUILD)/synth.v \
-                  UPF_LEFS="$(UPF_LEFS_COMMON) $(TOP_BUILD)/lane/upl_lane.lef"
+                  UPF_LEFS="$(UPF_LEFS_COMMON) $(TOP_BUILD)/lane/upl_lane.lef" UPF_LIBS="$(VIEWS_CELL_LIBS)"
 UPF_LANE_INPUTS = UPF_TOP=upl_lane UPF_NETLIST=$(LANE_BUILD)/synth.v \
                   UPF_LEFS="$(UPF_LEFS_COMMON) $(ASAP7_LEF)/fakeram_256x64.lef"
 UPF_BUILD       = $(BUILD)/upf
