@@ -39,7 +39,7 @@ export CTS_BUFFER = BUFx12f_ASAP7_75t_L
 export CTS_WIRE_LAYER = M5
 export CTS_MAX_SKEW = 30
 export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 24
+export HOLD_SLACK_MARGIN = 20
 export SRAM_CLOCK_ADVANCE = 0
 
 # routing
