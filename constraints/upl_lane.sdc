@@ -39,7 +39,3 @@ set_output_delay {*}$core_clock -min 0 [all_outputs]
 # without a clock edge. hold delay that the top added after the clamps would also delay that
 # closing, so the results carry 45 ps of hold margin from here and the delay sits in the lane.
 set_output_delay {*}$core_clock -min -45 [get_ports {res_valid res_err res_lock}]
-
-# the scan inputs reach their chains' first flops over short wires, and sign-off read their hold
-# 7 ps below the flow's repair, so they carry 10 ps of hold margin from here
-set_input_delay {*}$core_clock -min -10 [get_ports {scan_in[*]}]

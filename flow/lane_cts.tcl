@@ -124,6 +124,57 @@ detailed_placement
 # scan chains in the order of the tree's leaves
 source flow/scan_order.tcl
 
+# A leaf net that reached one register 28 um from its buffer read 61.9 ps of clock slew at the
+# typical corner in sign-off, against 60 ps. An inner register that far from its leaf buffer gets a
+# buffer of its own beside it. The registers at the ports stay on the tree as built, since delaying
+# them, or buffering whole clock nets, spread the port registers over 60 to 107 ps.
+proc at_port {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || ![string match BUF* [[$cell getMaster] getName]]} continue
+      foreach pin [$cell getITerms] {
+        if {[$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+set reach [expr {round($::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron])}]
+set reach_master [[ord::get_db] findMaster $::env(CLOCK_SINK_BUFFER)]
+set reach_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  lassign [$inst getLocation] x y
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set sink [$iterm getInst]
+    if {![string match SDF* [[$sink getMaster] getName]] || [at_port $sink]} continue
+    lassign [$sink getLocation] sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) <= $reach} continue
+    set buffer [odb::dbInst_create $block $reach_master clkbuf_reach_$reach_buffers]
+    set sink_net [odb::dbNet_create $block clknet_reach_$reach_buffers]
+    $sink_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $sink_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sink_net
+    $buffer setLocation $sink_x $sink_y
+    $buffer setPlacementStatus PLACED
+    incr reach_buffers
+  }
+}
+puts "clock reach: $reach_buffers sinks beyond $::env(CLOCK_SINK_REACH) um of their leaf buffer buffered"
+detailed_placement
+
 # port budgets now count from the tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints constraints/upl_lane_func.sdc

@@ -32,6 +32,13 @@ puts "antenna [check_antennas]"
 
 # routed timing on extracted wires, and the router's own repair of it where the tools have one
 extract_for_timing $rules $build/route.spef
+
+# The port budgets count from a reference register that is chosen as the constraints are read, so
+# they are read again on the extracted wires, as sign-off reads them. Chosen on the placed tree,
+# the reference had left the input ports' hold 8 to 10 ps above sign-off's.
+delete_clock [all_clocks]
+read_constraints constraints/upl_lane_func.sdc
+set_propagated_clock [all_clocks]
 report_corners route_extracted
 if {$::env(ROUTED_REPAIR) ne ""} {
   source $::env(ROUTED_REPAIR)

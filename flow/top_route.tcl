@@ -152,6 +152,12 @@ while {[llength $trunk_buffers]} {
   set trunk_buffers [lsearch -all -inline -not -exact $trunk_buffers $best]
   report_trunk "[$best getName] to [$fast_buffer getName]"
 }
+# The port budgets count from a reference register that is chosen as the constraints are read, so
+# they are read again on the extracted wires and balanced trunk, as sign-off reads them.
+delete_clock [all_clocks]
+read_constraints constraints/upl_top_func.sdc
+set_propagated_clock [all_clocks]
+
 # Sign-off read up to twice the flow's slew at the far end of some long routed nets (476 ps against
 # 230 ps, 65 um from an INVx2), over the limit of 320 ps, so the routed repair works to 200 ps. The
 # limit holds in this session only; the SDC keeps the specification's.
