@@ -79,3 +79,10 @@ spare-check-bad:
 	! $(PYTHON) scripts/check_spares.py tests/cases/spares_bad.def flow/upl_lane.mk "" > $(LANE_BUILD)/spare_check_bad.txt
 	@cat $(LANE_BUILD)/spare_check_bad.txt
 	@test $$(grep -c '^FAIL' $(LANE_BUILD)/spare_check_bad.txt) -eq 8
+
+# pictures of each level's spare clusters over its cells, committed under doc/images
+.PHONY: picture-spares
+
+picture-spares: $(TOP_LANE_LEF)
+	$(PYTHON) scripts/spare_picture.py $(LANE_BUILD)/final.def doc/images/upl_lane_spares.png 8
+	$(PYTHON) scripts/spare_picture.py $(TOP_BUILD)/final.def doc/images/upl_top_spares.png 2 $(TOP_LANE_LEF)

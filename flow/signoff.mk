@@ -9,7 +9,7 @@ SIGNOFF_BUILD   = $(BUILD)/make_signoff
 
 # the top's layout and every check on it take the routed lane's views, and the hand-off views take the
 # IR-drop maps of the sign-off runs
-SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top ir-maps views \
+SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top ir-maps views picture-spares \
   picture-lane-routed picture-top-routed \
   floorplan-check floorplan-check-top spare-check spare-check-top upf-check power-down-sim power-down-netlist-sim \
   lane-probes-sim short-pulse-sim reset-x-sim scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report \
