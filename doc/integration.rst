@@ -363,6 +363,71 @@ fall only while ``rst_core_n`` and ``hresetn`` are low, ``scan_en`` is 0 and bot
 resets must then stay low for their minimum lengths (Resets). Otherwise the lanes run from the
 scanned-in state, and the clamps can open.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. They are placed in clusters before the first
+global placement, so the design is placed around them, and they are fixed and dont-touch from then
+on. Every cluster holds the same LVT cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+   * - ``AND2x2``, ``BUFx4f``, ``INVx2``
+     - 2 each
+   * - ``OR2x2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1 each
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+
+The kit has no MUX2, so a multiplexer is built from the ``AO22x1`` and an ``INVx2`` on the select.
+The mix holds no flip-flop, because a spare flip-flop would need a clock from a leaf of the tree and a
+place on a scan chain like every other flip-flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare cells and ties
+     - grid
+     - supply
+   * - lane
+     - 30, less the points over the SRAMs and their keep-out
+     - 360 and 60, 1.35% of the lane's other cells
+     - 20 x 15 um
+     - VDDL
+   * - top
+     - 32, one row in the north channel and one in the south channel
+     - 384 and 64, 1.49% of the top's other cells
+     - 70 um along each channel
+     - VDD, outside the lanes and their 0.54 um halo
+
+Every cell of a level lies within 45 um (Manhattan, cell centre to cluster centre) of a cluster; in
+release 2.0 the farthest lies 39.9 um from one in the lane and 39.3 um at the top. The top's clusters
+stand in the always-on rows, beside each lane's clamps and register arrays.
+
+In each cluster the low tie drives the inputs of the AND2, OR2, buffer and AO22 cells, and the high
+tie those of the NAND2, NOR2, inverter, AOI21 and OAI21 cells, so every spare output rests at 0. Each
+tie drives 12 pins on a net of less than 4 um. The outputs are open. Cells are named
+``spare_<cluster>_<cell>_<n>``, the ties ``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``,
+and their nets ``spare_<cluster>_low`` and ``spare_<cluster>_high``.
+
+A change takes the nearest cluster from the spare map (``upl_lane_spares.tsv`` and
+``upl_top_spares.tsv`` in the views, with cluster, instance, cell, place, supply and tie net, and the
+summary beside each). It cuts the used inputs from their tie net, wires them and the output to the
+nets of the fix, and routes again with the base layers unchanged. A constant for the fix comes from
+the cluster's tie nets.
+
+``make spare-check`` and ``make spare-check-top`` check the final layout of each level: the mix of
+every cluster and no flip-flop, every spare input on a net that one tie drives alone, every output
+open, each tie driving at most 16 pins on a net of at most 10 um, every spare on its level's supply
+and VSS by its connection in the DEF and by the rail under its power pin, the distance bound, and
+every macro's keep-out. ``tests/cases/spares_bad.def`` holds one fault of each kind, and ``make
+spare-check-bad`` requires all eight.
+
 Estimates
 ---------
 
