@@ -33,21 +33,3 @@ upl_top,setup_slack_ns,0.079546
 upl_top,synth_cells,14804
 upl_top,timed_endpoints,30633
 upl_top,wire_length_um,349869
-upl_top_eco,bench_core_reset_clear_edges,0
-upl_top_eco,bench_correlators,12
-upl_top_eco,bench_error_latency_cycles,5
-upl_top_eco,bench_search_pairs_per_cycle,762.8
-upl_top_eco,cell_area_um2,3417.04
-upl_top_eco,core_area_um2,131786
-upl_top_eco,die_area_um2,134420
-upl_top_eco,excepted_endpoints,9252
-upl_top_eco,exceptions,15
-upl_top_eco,hold_slack_ns,0.00803
-upl_top_eco,max_delays_ns,29.6
-upl_top_eco,period_ns,1
-upl_top_eco,power_mw,178.357
-upl_top_eco,search_pairs_per_correlator,63.5667
-upl_top_eco,setup_slack_ns,0.00916
-upl_top_eco,synth_cells,14801
-upl_top_eco,timed_endpoints,30627
-upl_top_eco,wire_length_um,355736
