@@ -343,3 +343,48 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``fold_2_0``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - release 2.0 RTL: release 1.1 written into ``rtl/``, the synchronized reset in the lane clock gates' enable, the host reset on the LANE_RST synchronizer; own checks with bad inputs patched back to 1.0 and 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``spares_1``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - spare clusters at both levels: 30 in the lane, 32 at the top, every cell within 40 um of one; check, map and pictures
+     -
+     -
+     -
+     -
+     - 0
+     -
+   * - ``margin_1``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - trials on the ``rst_core_n`` clamp paths, the top's clock taps, hold and setup margins, to the final layouts of 2.0
+     - +75.5 lane, +79.5 top, +72.8 flat (sign-off and flat timing)
+     - 0
+     - +13.8 lane, +14.5 top, +14.9 flat
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
+   * - ``mutants_3``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - three mutant draws at each level on the 2.0 RTL, all above both bars; one top bench check added for top seed 3 #108
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``top_signoff_2``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - whole sign-off of both 2.0 levels with ``--record`` at ``3fed94b``: SIGNOFF PASS at the lane and the top, every goal met; layouts byte for byte those of a clean build
+     - +75.5 lane, +79.5 top (sign-off)
+     - 0
+     - +13.8 lane, +14.5 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
