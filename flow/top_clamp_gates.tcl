@@ -37,7 +37,7 @@ proc clamp_drivers {net} {
   return $cells
 }
 
-# a gate and the clamp enable register that drives it, directly or through one more gate
+# a gate and the clamp enable register that drives it, directly or through up to three more gates
 proc register_cone {inst depth} {
   set cells {}
   foreach input [$inst getITerms] {
@@ -111,7 +111,7 @@ for {set k 0} {$k < 8} {incr k} {
     foreach inst [clamp_drivers $net] {
       set master [[$inst getMaster] getName]
       if {[string match clamp_enable_* [$inst getName]] || [string match {*BUF*} $master] || [string match {INV*} $master]} continue
-      lappend cells {*}[register_cone $inst 1]
+      lappend cells {*}[register_cone $inst 3]
     }
   }
   set cells [lsort -unique $cells]
