@@ -388,3 +388,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``make_signoff_8``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - ``make release`` from a clean checkout of ``3fed94b`` (release 2.0 layouts): lane SIGNOFF PASS in release mode; top every check but ``record``; every own check it reached passed; stopped before the bad inputs
+     - +75.5 lane, +79.5 top (sign-off)
+     - 0
+     - +13.8 lane, +14.5 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
