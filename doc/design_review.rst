@@ -196,7 +196,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Review of 2.0: power-on with ``rst_core_n`` and ``hresetn`` low and ``hclk`` starting only after ``rst_core_n`` rises. CLAMP_EN and LANE_RST are reset only on an ``hclk`` edge, and their synchronizers in the power control only by the core reset, so the lanes follow the POWER register's power-up value: 195 lane clock edges a lane, and clamps open for 126 cycles in one start, in 3 of 6 random starts.
      - medium
      - The synchronized host reset also clears the LANE_RST synchronizer, whose reset value requests a lane reset, so the lanes stay stopped until software powers them up. An ``hresetn`` now stops the lanes through its ``clk_core`` synchronizer without an ``hclk`` edge.
-     - the review's own bench, 0 edges in the three failing starts after the fix; the lane probes and the top bench (``power_sequence``, ``resets``) pass on the changed RTL
+     - the review's own bench, 0 edges in the three failing starts after the fix; the lane probes and the top bench (``power_sequence``, ``resets``) pass on the changed RTL; ``make hclk-late-sim`` (lane probes with ``hclk`` from 200 ns, RTL and final netlist) and its bad input, the 1.1 RTL, in ``make signoff`` and CI
    * - J2
      - Review of 2.0: ``clk_core`` stopped through the whole of a ``rst_core_n`` reset. The synchronized reset never asserts, so after the rise the gates follow the enable registers' random values (1 to 3 edges a lane in 4 of 8 random starts).
      - low

@@ -257,9 +257,9 @@ The chip must hold ``rst_core_n`` low from power-on until VDD is stable and for 
 length with ``clk_core`` running, and ``hresetn`` low until ``hclk`` has run for at least 4 cycles
 (Resets). ``hclk`` may start after ``rst_core_n`` has risen, because ``hresetn`` then resets the
 ``hclk`` side, and its ``clk_core`` synchronizer holds the power control's LANE_RST synchronizer at 1
-until LANE_RST itself has been set at an ``hclk`` edge. No check of the project starts ``hclk`` that
-late. While ``rst_core_n`` is low no lane gets a ``clk_core`` edge, whether or not ``clk_core`` runs,
-because ``rst_core_n`` holds every lane clock gate off by itself (Specification, Lane clocks). For the
+until LANE_RST itself has been set at an ``hclk`` edge. ``make hclk-late-sim`` starts ``hclk`` about
+180 ns after ``rst_core_n`` rises. While ``rst_core_n`` is low no lane gets a ``clk_core`` edge,
+whether or not ``clk_core`` runs, because ``rst_core_n`` holds every lane clock gate off by itself (Specification, Lane clocks). For the
 time after the rise, the enable registers behind the gates must have been cleared by ``clk_core`` edges
 during the reset (Resets). After the resets no lane gets an edge until step 3, and a lane whose supply
 is off never gets one. The lanes come out of power-up through a synchronous reset of 64 clock edges. A
@@ -492,6 +492,11 @@ which it is seen to fail. Where that input is an earlier release, its RTL is mad
        pulses of 2 to 3 cycles at four phases and every lane checking
      - ``make short-pulse-sim`` (figure ``core_reset_lane_edges``, 0), RTL and final netlist, three
        seeds each. Bad input: the 1.1 RTL, which reads 1
+   * - no lane clock edge before power-up, and no clamp opening without a reset hold, with ``hclk``
+       starting only after ``rst_core_n`` rises
+     - ``make hclk-late-sim``: the lane probes with the first ``hclk`` edge near 203 ns, four-state and
+       40 random starts on the RTL and the top's final netlist. Bad input: the 1.1 RTL, whose
+       LANE_RST synchronizer follows the register's power-on value
    * - the pattern-block outputs read 0 from the fall of ``rst_core_n``, with no ``clk_core`` edge
        between
      - sign-off command: goal ``bench_max_core_reset_clear_edges`` (0), on the RTL and both netlists;

@@ -186,3 +186,50 @@ short-pulse-sim-bad: $(RELEASES_BUILD)/1_1/rtl/upl_power.sv $(RELEASES_BUILD)/1_
 	  echo "exit $$?" >> $(SHORT_BUILD)/old/seed_1.log
 	@grep "^short pulse" $(SHORT_BUILD)/old/seed_1.log | paste - -
 	@$(call short_figures,$(SHORT_BUILD)/old,1.1 RTL,1)
+
+# hclk starting only after rst_core_n has risen, at power-on (Integration notes, Power sequence): the
+# lane probes' power-on and clamp checks with the first hclk edge 201 to 205 ns after time 0, about
+# 180 ns after rst_core_n rises, on the RTL and the final netlist, from the four-state start and random
+# starts.
+HCLK_LATE_BUILD   = $(SIMS_BUILD)/hclk_late
+HCLK_LATE_TEST   ?= +test=power_sequence +hclk_start_ns=200
+HCLK_LATE_STARTS ?= 40
+
+.PHONY: hclk-late-sim hclk-late-sim-rtl hclk-late-sim-bad
+
+hclk-late-sim-rtl hclk-late-sim: PROBES_TEST = $(HCLK_LATE_TEST)
+hclk-late-sim-rtl hclk-late-sim: PROBES_STARTS = $(HCLK_LATE_STARTS)
+
+$(HCLK_LATE_BUILD)/rtl/top.f: FORCE
+	$(call probes_list,-D LANE_PROBES,$@,$(TOP_FILES))
+
+hclk-late-sim-rtl: $(HCLK_LATE_BUILD)/rtl/top.f
+	$(call probe_starts,$(HCLK_LATE_BUILD)/rtl,$<,$(PROBES_STARTS))
+	@grep -h -m 1 "^test " $(HCLK_LATE_BUILD)/rtl/four_state.log
+	@$(call probe_summary,$(HCLK_LATE_BUILD)/rtl,RTL with hclk late)
+
+hclk-late-sim: hclk-late-sim-rtl
+	$(call probes_netlist,$(PROBES_NETLIST),$(HCLK_LATE_BUILD)/netlist)
+	$(call probe_starts,$(HCLK_LATE_BUILD)/netlist,$(HCLK_LATE_BUILD)/netlist/top.f,$(PROBES_STARTS))
+	@$(call probe_summary,$(HCLK_LATE_BUILD)/netlist,$(PROBES_NETLIST) with hclk late)
+
+# On the 1.1 RTL the LANE_RST synchronizer is reset by the core reset alone, so until hclk runs the
+# lanes follow the random power-on value of LANE_RST and CLAMP_EN: some starts must fail on a lane
+# clock edge at power-on or on a clamp that opens without a reset hold.
+hclk-late-sim-bad: PROBES_TEST = $(HCLK_LATE_TEST)
+hclk-late-sim-bad: $(RELEASES_BUILD)/1_1/rtl/upl_power.sv $(RELEASES_BUILD)/1_1/rtl/upl_top.sv
+	$(call probes_list,-D LANE_PROBES,$(HCLK_LATE_BUILD)/old/top.f,$(call release_top_files,1_1))
+	$(call probe_starts,$(HCLK_LATE_BUILD)/old,$(HCLK_LATE_BUILD)/old/top.f,$(PROBES_BAD_STARTS))
+	@awk -v name="1.1 RTL with hclk late" ' \
+	  FNR == 1 { runs++ } \
+	  /^FIGURE power_on_lane_edges / { if ($$3 > most) most = $$3 } \
+	  /^FAIL.*(at power-on|clamp opened)/ { caught[FILENAME] = 1 } \
+	  /^FAIL/ && !/at power-on|clamp opened/ { other[FILENAME] = 1 } \
+	  /^exit / { code[FILENAME] = $$2 } \
+	  END { \
+	    for (file in caught) if (code[file] != 0) failed++; \
+	    for (file in other) if (!(file in caught)) others++; \
+	    printf "%s: %d of %d starts failed on a lane clock edge at power-on or an early clamp opening, %d others failed, largest power_on_lane_edges %d\n", \
+	      name, failed, runs, others, most; \
+	    exit (failed == 0) }' $(HCLK_LATE_BUILD)/old/*.log
+	@grep -H -m 1 -E "^FAIL.*(at power-on|clamp opened)" $(HCLK_LATE_BUILD)/old/*.log | head -n 3

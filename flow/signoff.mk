@@ -12,10 +12,10 @@ SIGNOFF_BUILD   = $(BUILD)/make_signoff
 SIGNOFF_STEPS = layout-lane signoff-lane layout-top signoff-top ir-maps views picture-spares \
   picture-lane-routed picture-top-routed \
   floorplan-check floorplan-check-top spare-check spare-check-top upf-check power-down-sim power-down-netlist-sim \
-  lane-probes-sim short-pulse-sim reset-x-sim scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report \
+  lane-probes-sim short-pulse-sim hclk-late-sim reset-x-sim scan-shift-sim scan-shift-sim-top flat-timing clamp-check clock-report \
   views-check-lef views-check-sdc views-check-upf views-check-liberty bump-sources-check \
   floorplan-check-bad floorplan-check-top-bad spare-check-bad upf-check-bad power-down-sim-bad power-down-netlist-sim-bad \
-  lane-probes-sim-bad short-pulse-sim-bad core-reset-clear-bad \
+  lane-probes-sim-bad short-pulse-sim-bad hclk-late-sim-bad core-reset-clear-bad \
   reset-x-sim-bad scan-shift-sim-bad scan-shift-sim-top-bad flat-timing-bad clamp-check-bad clock-report-bad \
   ir-maps-bad views-check-lef-bad views-check-sdc-bad views-check-upf-bad views-check-liberty-bad bump-sources-check-bad
 

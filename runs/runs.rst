@@ -397,3 +397,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``hclk_late_1``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - own check ``make hclk-late-sim`` (``hclk`` starting about 180 ns after ``rst_core_n`` rises), on the RTL and the final netlist of ``top_signoff_2``: 0 lane clock edges before power-up in 41 and 41 starts; the 1.1 RTL fails 12 of 21
+     -
+     -
+     -
+     -
+     -
+     -
