@@ -406,3 +406,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      -
      -
      -
+   * - ``make_signoff_9``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - ``make release`` from a clean checkout of ``1ea6b94``: SIGNOFF PASS in release mode at the lane and the top, every own check and bad input passed (51 of 51 steps); release 2.0
+     - +75.5 lane, +79.5 top (sign-off)
+     - 0
+     - +13.8 lane, +14.5 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2
