@@ -419,7 +419,10 @@ A change takes the nearest cluster from the spare map (``upl_lane_spares.tsv`` a
 ``upl_top_spares.tsv`` in the views, with cluster, instance, cell, place, supply and tie net, and the
 summary beside each). It cuts the used inputs from their tie net, wires them and the output to the
 nets of the fix, and routes again with the base layers unchanged. A constant for the fix comes from
-the cluster's tie nets.
+the cluster's tie nets. ``make spare-eco-trial`` makes such a change on a copy of the routed lane:
+two spare inverters in series ahead of a flip-flop 25 um from their cluster, routed again on the
+touched nets only. The sign-off command's equivalence, frozen-placement, routing, DRC, LVS and
+timing checks pass on the result. No change has been tried with the top's spares.
 
 ``make spare-check`` and ``make spare-check-top`` check the final layout of each level: the mix of
 every cluster and no flip-flop, every spare input on a net that one tie drives alone, every output

@@ -86,3 +86,43 @@ spare-check-bad:
 picture-spares: $(TOP_LANE_LEF)
 	$(PYTHON) scripts/spare_picture.py $(LANE_BUILD)/final.def doc/images/upl_lane_spares.png 8
 	$(PYTHON) scripts/spare_picture.py $(TOP_BUILD)/final.def doc/images/upl_top_spares.png 2 $(TOP_LANE_LEF)
+
+# A trial of a metal-only change with the lane's spare cells, on a copy of the routed lane
+# (flow/spare_eco_trial.tcl): two spare inverters in series ahead of a flip-flop 25 um from the
+# cluster nearest the core's centre, routed again on the touched nets only. The script fails on
+# router violations, moved cells, unplanned connections or negative slack; the sign-off command then
+# proves the changed netlist equal to the synthesized one, holds the placement to the routed lane's,
+# and runs its layout, deck and timing checks on the changed layout.
+SPARE_ECO_BUILD    = $(LANE_BUILD)/spare_eco
+SPARE_ECO_SETTINGS = SPARE_ECO_CLUSTER= SPARE_ECO_DISTANCE=25 SPARE_ECO_SETUP=150
+SPARE_ECO_CHECKS   = equiv,structure,crossings,frozen,placement,grid,routing,parasitics,electrical,slack,drc,lvs
+
+.PHONY: spare-eco-trial spare-eco-trial-bad
+
+spare-eco-trial: $(LANE_BUILD)/final.gds
+	@rm -rf $(SPARE_ECO_BUILD) && mkdir -p $(SPARE_ECO_BUILD)
+	env $(ROUTE_SETTINGS) $(SPARE_ECO_SETTINGS) SPARE_ECO_BUILD=$(SPARE_ECO_BUILD) SPARE_ECO_FAULT= \
+	  $(PNR) flow/spare_eco_trial.tcl > $(SPARE_ECO_BUILD)/trial.log 2>&1 \
+	  || { tail -n 30 $(SPARE_ECO_BUILD)/trial.log; exit 1; }
+	@grep -E "^(cluster|target|drc|cells moved|pins on|eco_|FAIL|spare ECO)" $(SPARE_ECO_BUILD)/trial.log
+	klayout -zz -rd def_path=$(SPARE_ECO_BUILD)/eco.def -rd out_path=$(SPARE_ECO_BUILD)/eco.gds -rd top=upl_lane \
+	  -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LANE_LEFS)" -rd gds="$(LANE_GDS)" -rd empty=fakeram_256x64 \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r flow/lane_gds.py > $(SPARE_ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(SPARE_ECO_BUILD)/gds.log; exit 1; }
+	$(SIGNOFF) run signoff/upl_lane_spare_eco.toml --only $(SPARE_ECO_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SPARE_ECO_BUILD)/signoff > $(SPARE_ECO_BUILD)/signoff.log 2>&1; \
+	  grep -E "^(PASS|FAIL|N/A)  |^SIGNOFF" $(SPARE_ECO_BUILD)/signoff.log; \
+	  grep -q "^SIGNOFF PARTIAL" $(SPARE_ECO_BUILD)/signoff.log && ! grep -q "^FAIL  " $(SPARE_ECO_BUILD)/signoff.log
+
+# the trial's own checks, each seen failing: an unplanned connection, and a cell moved by one site
+spare-eco-trial-bad: $(LANE_BUILD)/final.gds
+	@for fault in connect move; do \
+	  rm -rf $(SPARE_ECO_BUILD)_$$fault && mkdir -p $(SPARE_ECO_BUILD)_$$fault; \
+	  if env $(ROUTE_SETTINGS) $(SPARE_ECO_SETTINGS) SPARE_ECO_BUILD=$(SPARE_ECO_BUILD)_$$fault SPARE_ECO_FAULT=$$fault \
+	      $(PNR) flow/spare_eco_trial.tcl > $(SPARE_ECO_BUILD)_$$fault/trial.log 2>&1; then \
+	    echo "fault $$fault: the trial passed"; exit 1; fi; \
+	  grep -E "^(fault|FAIL|spare ECO)" $(SPARE_ECO_BUILD)_$$fault/trial.log | head -n 6; \
+	  pattern=$$(test $$fault = connect && echo "which the change did not plan" || echo "moved or changed"); \
+	  grep -q "^FAIL .*$$pattern" $(SPARE_ECO_BUILD)_$$fault/trial.log || { echo "fault $$fault: no FAIL line on it"; exit 1; }; \
+	done
+

@@ -415,3 +415,12 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``spare_eco_1``
+     - lane ``272405be2588``
+     - a metal-only change with two spare inverters on a copy of the routed lane (``make spare-eco-trial``): 0 router violations, no cell moved, 5 planned pins changed; sign-off command ``--only`` with 12 checks, all passed, equivalence and frozen placement among them
+     - +75.5 (sign-off)
+     - 0
+     - +13.8 (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline
