@@ -259,20 +259,20 @@ length with ``clk_core`` running, and ``hresetn`` low until ``hclk`` has run for
 ``hclk`` side, and its ``clk_core`` synchronizer holds the power control's LANE_RST synchronizer at 1
 until LANE_RST itself has been set at an ``hclk`` edge. ``make hclk-late-sim`` starts ``hclk`` about
 180 ns after ``rst_core_n`` rises. While ``rst_core_n`` is low no lane gets a ``clk_core`` edge,
-whether or not ``clk_core`` runs, because ``rst_core_n`` holds every lane clock gate off by itself (Specification, Lane clocks). For the
-time after the rise, the enable registers behind the gates must have been cleared by ``clk_core`` edges
-during the reset (Resets). After the resets no lane gets an edge until step 3, and a lane whose supply
-is off never gets one. The lanes come out of power-up through a synchronous reset of 64 clock edges. A
-fall of ``rst_core_n`` with the lanes running stops every lane clock after the pulse under way and
-closes the clamps at once, so the pattern-block outputs fall to 0 without a clock edge (Interface,
-Power control). A receiver that is not held in reset with the block must not read them in the cycle in
-which ``rst_core_n`` falls. A fall inside the clock gate's latch window around a rising ``clk_core``
-edge can shorten that one pulse, which is harmless because the lanes are clamped and then reset before
-use (review finding G4). ``make lane-probes-sim`` checks the lane clocks from power-on, and the goal
-``bench_max_core_reset_clear_edges`` of the top's sign-off checks the pattern-block outputs. Release
-1.0 let each lane get up to three ``clk_core`` edges at power-on before the synchronized ``rst_core_n``
-cleared the lane clock enables (review finding G1), and ``make lane-probes-sim-bad`` shows them on its
-RTL.
+whether or not ``clk_core`` runs, because ``rst_core_n`` holds every lane clock gate off by itself
+(Specification, Lane clocks). For the time after the rise, the enable registers behind the gates must
+have been cleared by ``clk_core`` edges during the reset (Resets). After the resets no lane gets an
+edge until step 3, and a lane whose supply is off never gets one. The lanes come out of power-up
+through a synchronous reset of 64 clock edges. A fall of ``rst_core_n`` with the lanes running stops
+every lane clock after the pulse under way and closes the clamps at once, so the pattern-block outputs
+fall to 0 without a clock edge (Interface, Power control). A receiver that is not held in reset with
+the block must not read them in the cycle in which ``rst_core_n`` falls. A fall inside the clock gate's
+latch window around a rising ``clk_core`` edge can shorten that one pulse, which is harmless because
+the lanes are clamped and then reset before use (review finding G4). ``make lane-probes-sim`` checks
+the lane clocks from power-on, and the goal ``bench_max_core_reset_clear_edges`` of the top's sign-off
+checks the pattern-block outputs. Release 1.0 let each lane get up to three ``clk_core`` edges at
+power-on before the synchronized ``rst_core_n`` cleared the lane clock enables (review finding G1), and
+``make lane-probes-sim-bad`` shows them on its RTL.
 
 Clamps
 ------
@@ -419,10 +419,10 @@ A change takes the nearest cluster from the spare map (``upl_lane_spares.tsv`` a
 ``upl_top_spares.tsv`` in the views, with cluster, instance, cell, place, supply and tie net, and the
 summary beside each). It cuts the used inputs from their tie net, wires them and the output to the
 nets of the fix, and routes again with the base layers unchanged. A constant for the fix comes from
-the cluster's tie nets. ``make spare-eco-trial`` makes such a change on a copy of the routed lane:
-two spare inverters in series ahead of a flip-flop 25 um from their cluster, routed again on the
-touched nets only. The sign-off command's equivalence, frozen-placement, routing, DRC, LVS and
-timing checks pass on the result. No change has been tried with the top's spares.
+the cluster's tie nets. ``make spare-eco-trial`` and ``make spare-eco-trial-top`` make such a change
+on a copy of each routed level: two spare inverters in series ahead of a flip-flop 25 um from their
+cluster, routed again on the touched nets only. The sign-off command's equivalence, frozen-placement,
+routing, DRC, LVS and timing checks pass on the result (``runs/spare_eco_1.rst``).
 
 ``make spare-check`` and ``make spare-check-top`` check the final layout of each level: the mix of
 every cluster and no flip-flop, every spare input on a net that one tie drives alone, every output

@@ -87,42 +87,61 @@ picture-spares: $(TOP_LANE_LEF)
 	$(PYTHON) scripts/spare_picture.py $(LANE_BUILD)/final.def doc/images/upl_lane_spares.png 8
 	$(PYTHON) scripts/spare_picture.py $(TOP_BUILD)/final.def doc/images/upl_top_spares.png 2 $(TOP_LANE_LEF)
 
-# A trial of a metal-only change with the lane's spare cells, on a copy of the routed lane
+# A trial of a metal-only change with spare cells, on a copy of each level's routed layout
 # (flow/spare_eco_trial.tcl): two spare inverters in series ahead of a flip-flop 25 um from the
 # cluster nearest the core's centre, routed again on the touched nets only. The script fails on
 # router violations, moved cells, unplanned connections or negative slack; the sign-off command then
-# proves the changed netlist equal to the synthesized one, holds the placement to the routed lane's,
+# proves the changed netlist equal to the synthesized one, holds the placement to the routed one,
 # and runs its layout, deck and timing checks on the changed layout.
-SPARE_ECO_BUILD    = $(LANE_BUILD)/spare_eco
-SPARE_ECO_SETTINGS = SPARE_ECO_CLUSTER= SPARE_ECO_DISTANCE=25 SPARE_ECO_SETUP=150
-SPARE_ECO_CHECKS   = equiv,structure,crossings,frozen,placement,grid,routing,parasitics,electrical,slack,drc,lvs
+SPARE_ECO_BUILD     = $(LANE_BUILD)/spare_eco
+TOP_SPARE_ECO_BUILD = $(TOP_BUILD)/spare_eco
+SPARE_ECO_SETTINGS  = SPARE_ECO_CLUSTER= SPARE_ECO_DISTANCE=25 SPARE_ECO_SETUP=150
+SPARE_ECO_CHECKS    = equiv,structure,crossings,frozen,placement,grid,routing,parasitics,electrical,slack,drc,lvs
+TOP_SPARE_ECO_CHECKS = equiv,frozen,placement,grid,routing,parasitics,electrical,slack,drc,lvs
 
-.PHONY: spare-eco-trial spare-eco-trial-bad
+.PHONY: spare-eco-trial spare-eco-trial-top spare-eco-trial-bad
+
+# $(1) level, $(2) its build folder, $(3) the trial's folder, $(4) the fault, $(5) route settings
+spare_eco_run = env $(5) $(SPARE_ECO_SETTINGS) SPARE_ECO_LEVEL=$(1) SPARE_ECO_BUILD=$(3) SPARE_ECO_FAULT=$(4) \
+  $(PNR) flow/spare_eco_trial.tcl > $(3)/trial.log 2>&1
+
+# $(1) configuration, $(2) the trial's folder, $(3) checks
+spare_eco_signoff = $(SIGNOFF) run $(1) --only $(3) -j $(SIGNOFF_JOBS) --out $(2)/signoff > $(2)/signoff.log 2>&1; \
+  grep -E "^(PASS|FAIL|N/A)  |^SIGNOFF" $(2)/signoff.log; \
+  grep -q "^SIGNOFF PARTIAL" $(2)/signoff.log && ! grep -q "^FAIL  " $(2)/signoff.log
+
+spare_eco_figures = grep -E "^(cluster|target|drc|cells moved|pins on|eco_|FAIL|spare ECO)" $(1)/trial.log
 
 spare-eco-trial: $(LANE_BUILD)/final.gds
 	@rm -rf $(SPARE_ECO_BUILD) && mkdir -p $(SPARE_ECO_BUILD)
-	env $(ROUTE_SETTINGS) $(SPARE_ECO_SETTINGS) SPARE_ECO_BUILD=$(SPARE_ECO_BUILD) SPARE_ECO_FAULT= \
-	  $(PNR) flow/spare_eco_trial.tcl > $(SPARE_ECO_BUILD)/trial.log 2>&1 \
-	  || { tail -n 30 $(SPARE_ECO_BUILD)/trial.log; exit 1; }
-	@grep -E "^(cluster|target|drc|cells moved|pins on|eco_|FAIL|spare ECO)" $(SPARE_ECO_BUILD)/trial.log
+	$(call spare_eco_run,lane,$(LANE_BUILD),$(SPARE_ECO_BUILD),,$(ROUTE_SETTINGS)) || { tail -n 30 $(SPARE_ECO_BUILD)/trial.log; exit 1; }
+	@$(call spare_eco_figures,$(SPARE_ECO_BUILD))
 	klayout -zz -rd def_path=$(SPARE_ECO_BUILD)/eco.def -rd out_path=$(SPARE_ECO_BUILD)/eco.gds -rd top=upl_lane \
 	  -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(LANE_LEFS)" -rd gds="$(LANE_GDS)" -rd empty=fakeram_256x64 \
 	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r flow/lane_gds.py > $(SPARE_ECO_BUILD)/gds.log 2>&1 \
 	  || { tail -n 20 $(SPARE_ECO_BUILD)/gds.log; exit 1; }
-	$(SIGNOFF) run signoff/upl_lane_spare_eco.toml --only $(SPARE_ECO_CHECKS) -j $(SIGNOFF_JOBS) \
-	  --out $(SPARE_ECO_BUILD)/signoff > $(SPARE_ECO_BUILD)/signoff.log 2>&1; \
-	  grep -E "^(PASS|FAIL|N/A)  |^SIGNOFF" $(SPARE_ECO_BUILD)/signoff.log; \
-	  grep -q "^SIGNOFF PARTIAL" $(SPARE_ECO_BUILD)/signoff.log && ! grep -q "^FAIL  " $(SPARE_ECO_BUILD)/signoff.log
+	$(call spare_eco_signoff,signoff/upl_lane_spare_eco.toml,$(SPARE_ECO_BUILD),$(SPARE_ECO_CHECKS))
 
-# the trial's own checks, each seen failing: an unplanned connection, and a cell moved by one site
+spare-eco-trial-top: $(TOP_BUILD)/final.gds
+	@rm -rf $(TOP_SPARE_ECO_BUILD) && mkdir -p $(TOP_SPARE_ECO_BUILD)
+	$(call spare_eco_run,top,$(TOP_BUILD),$(TOP_SPARE_ECO_BUILD),,$(TOP_ROUTE_SETTINGS)) \
+	  || { tail -n 30 $(TOP_SPARE_ECO_BUILD)/trial.log; exit 1; }
+	@$(call spare_eco_figures,$(TOP_SPARE_ECO_BUILD))
+	klayout -zz -rd def_path=$(TOP_SPARE_ECO_BUILD)/eco.def -rd out_path=$(TOP_SPARE_ECO_BUILD)/eco.gds -rd top=upl_top \
+	  -rd lefs="$(ASAP7_LEF)/asap7_tech_1x_201209.lef $(TOP_CELL_LEFS) $(abspath $(TOP_LANE_LEF))" \
+	  -rd gds="$(TOP_GDS)" -rd empty=fakeram_256x64 \
+	  -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt -r flow/lane_gds.py > $(TOP_SPARE_ECO_BUILD)/gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_SPARE_ECO_BUILD)/gds.log; exit 1; }
+	$(call spare_eco_signoff,signoff/upl_top_spare_eco.toml,$(TOP_SPARE_ECO_BUILD),$(TOP_SPARE_ECO_CHECKS))
+
+# the trial's own checks, each seen failing on the lane: an unplanned connection, and a cell moved
+# by one site
 spare-eco-trial-bad: $(LANE_BUILD)/final.gds
 	@for fault in connect move; do \
 	  rm -rf $(SPARE_ECO_BUILD)_$$fault && mkdir -p $(SPARE_ECO_BUILD)_$$fault; \
-	  if env $(ROUTE_SETTINGS) $(SPARE_ECO_SETTINGS) SPARE_ECO_BUILD=$(SPARE_ECO_BUILD)_$$fault SPARE_ECO_FAULT=$$fault \
-	      $(PNR) flow/spare_eco_trial.tcl > $(SPARE_ECO_BUILD)_$$fault/trial.log 2>&1; then \
+	  if $(call spare_eco_run,lane,$(LANE_BUILD),$(SPARE_ECO_BUILD)_$$fault,$$fault,$(ROUTE_SETTINGS)); then \
 	    echo "fault $$fault: the trial passed"; exit 1; fi; \
 	  grep -E "^(fault|FAIL|spare ECO)" $(SPARE_ECO_BUILD)_$$fault/trial.log | head -n 6; \
 	  pattern=$$(test $$fault = connect && echo "which the change did not plan" || echo "moved or changed"); \
 	  grep -q "^FAIL .*$$pattern" $(SPARE_ECO_BUILD)_$$fault/trial.log || { echo "fault $$fault: no FAIL line on it"; exit 1; }; \
 	done
-

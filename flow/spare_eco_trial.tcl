@@ -1,11 +1,15 @@
-# A trial of a metal-only change with the lane's spare cells, on a copy of the routed lane. The
-# change puts one cluster's two inverters in series ahead of a flip-flop's D pin, which leaves the
-# function as it was and takes what a functional fix takes: the spares' inputs leave their tie,
-# two new nets join them to the logic, and only the touched nets are routed again. No cell moves.
-# The script fails unless the router leaves no violation, no cell has moved or changed, the
-# connections differ from the routed lane's by exactly the planned ones, and timing holds at SS
-# and FF on the extracted wires.
-source flow/lane_corners.tcl
+# A trial of a metal-only change with a level's spare cells, on a copy of its routed layout
+# (SPARE_ECO_LEVEL lane or top). The change puts one cluster's two inverters in series ahead of a
+# flip-flop's D pin, which leaves the function as it was and takes what a functional fix takes: the
+# spares' inputs leave their tie, two new nets join them to the logic, and only the touched nets are
+# routed again. No cell moves. The script fails unless the router leaves no violation, no cell has
+# moved or changed, the connections differ from the routed layout's by exactly the planned ones, and
+# timing holds at SS and FF on the extracted wires.
+set level $::env(SPARE_ECO_LEVEL)
+if {$level ni {lane top}} {
+  error "SPARE_ECO_LEVEL is $level, not lane or top"
+}
+source flow/${level}_corners.tcl
 set rules $platform/rcx_patterns.rules
 
 set out $::env(SPARE_ECO_BUILD)
@@ -13,7 +17,7 @@ file mkdir $out
 read_db $build/final.odb
 
 set ::clock_tree_built 1
-read_constraints constraints/upl_lane_func.sdc
+read_constraints constraints/upl_${level}_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 read_spef $build/final.spef

@@ -416,11 +416,20 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
    * - ``spare_eco_1``
-     - lane ``272405be2588``
-     - a metal-only change with two spare inverters on a copy of the routed lane (``make spare-eco-trial``): 0 router violations, no cell moved, 5 planned pins changed; sign-off command ``--only`` with 12 checks, all passed, equivalence and frozen placement among them
-     - +75.5 (sign-off)
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - a metal-only change with two spare inverters on a copy of each routed level (``make spare-eco-trial``, ``make spare-eco-trial-top``): 0 router violations, no cell moved, 5 planned pins changed; sign-off command ``--only`` with 12 checks at the lane and 10 at the top, all passed, equivalence and frozen placement among them
+     - +75.5 lane, +79.1 top (sign-off)
      - 0
-     - +13.8 (sign-off, FF)
+     - +13.8 lane, +14.5 top (sign-off, FF)
      - 0
      - 0
-     - lane 13,260 um2 outline
+     - lane 13,260 um2 outline, die 134,420 um2
+   * - ``make_signoff_10``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - ``make release`` from a clean checkout of ``aadf288`` (the release commit with ``make hclk-late-sim`` added): SIGNOFF PASS in release mode at the lane and the top, 53 of 53 steps passed
+     - +75.5 lane, +79.5 top (sign-off)
+     - 0
+     - +13.8 lane, +14.5 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,260 um2 outline, die 134,420 um2

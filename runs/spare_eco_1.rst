@@ -2,9 +2,9 @@ spare_eco_1
 ===========
 
 The spare cells of release 2.0 had been placed and checked, but no change had been made with them.
-This run makes one on a copy of the routed lane of release 2.0 (DEF ``2744115d64a1``), to show that a
-fix of that kind can be made in metal alone and still pass the sign-off command's layout, logic,
-deck and timing checks.
+This run makes one on a copy of each routed level of release 2.0 (lane DEF ``2744115d64a1``, top
+``2de24d9c583b``), to show that a fix of that kind can be made in metal alone and still pass the
+sign-off command's layout, logic, deck and timing checks.
 
 The change
 ----------
@@ -18,8 +18,13 @@ unchanged, and the edit is the one a functional fix needs: spares cut from their
 the touched nets routed again with every other wire and every cell left as it was. Global routing
 ran incrementally and the detailed router took the four touched nets in under a second.
 
-Results
--------
+At the top, ``make spare-eco-trial-top`` makes the same change with the cluster ``spare_23`` (first
+inverter at 516.3, 115.8 um, in the north channel) ahead of
+``g_lane[1].u_counters.u_bits.snapshot_middle[7]``, 25.0 um away on net ``_09158_``, a counter
+snapshot register whose worst setup path starts at the core reset's synchronizer.
+
+Results: lane
+-------------
 
 Trial script, in the working build:
 
@@ -39,6 +44,25 @@ own), drc and lvs. The verdict is SIGNOFF PARTIAL, since the function, power and
 not run on the copy. DRC ran on the command's sample of 36 of the lane's 143 windows, which is not
 known to cover the changed wires; the router's check of the whole lane reads 0.
 
+Results: top
+------------
+
+Trial script, in the working build:
+
+- router violations after the change: 0; cells moved or changed: 0; pins on another net: 5 of 5
+  planned;
+- the target's setup slack at SS went from +620.2 to +494.0 ps and its hold slack at FF from +47.3 to
+  +102.1 ps; the top's worst setup in the script's own timing moved from +94.8 to +94.4 ps at SS, and
+  its worst hold did not change (+14.9 ps at FF).
+
+Sign-off command, ``--only`` with ``signoff/upl_top_spare_eco.toml`` (the top's limits, modes, lane
+views and port budgets, with the routed top as the ``frozen`` start): 10 checks run, all passed:
+equiv (58 of 58 outputs and 4,474 of 4,474 registers proved equal to the synthesized netlist), frozen
+(0 changes in ports, pins, pin order, outline, placement and clock tree), placement, grid, routing,
+parasitics, electrical, slack (setup +79.1 ps against the top's +79.5 ps, hold +14.5 ps as the top's),
+drc and lvs. DRC ran on the command's sample of 286 of the top's 1,430 windows, again not known to
+cover the change. The run took 72 minutes beside other runs, and DRC ended last, at 71 minutes.
+
 Bad inputs: ``make spare-eco-trial-bad`` runs the script with a fault each. With a second load of
 the net moved to the new end as well, it fails on the unplanned pin and on 6 pins changed against 5
 planned. With the first inverter shifted by one site after routing, it fails on the moved cell and
@@ -47,6 +71,9 @@ on 4 router violations.
 Not done
 --------
 
-- No change has been made with the top's spares, and no change in the lanes' clusters near the SRAMs
-  or the edges.
+- One cluster was tried at each level, the one nearest the core's centre; none near the SRAMs or
+  the edges, and none of the top's clusters beside the clamps.
+- The top's trial was not run with the structure and crossing checks, whose lists of allowed
+  structures and crossings belong to the top's own configuration.
+- The bad inputs were run on the lane only.
 - The trial changes no function, so no bench was run on it; the equivalence proof stands for that.
