@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. The plan of release 2.0, the respin that writes 1.1 into the RTL and adds spare cells and margin, was reviewed before work began (P1 to P5). A review of 2.0 worked the same cases and more through its RTL with benches of its own: ``hclk`` or ``clk_core`` starting late, pulses of one to three cycles that one clock domain misses, both resets in either order, a reset in each step of the power sequences, and the way out of test mode (J1 to J6). The plan of release 2.1, which lays the top out again for IR-drop margin and register skew, was reviewed against the 2.0 records before work began (Q1 to Q5). Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. The plan of release 2.0, the respin that writes 1.1 into the RTL and adds spare cells and margin, was reviewed before work began (P1 to P5). A review of 2.0 worked the same cases and more through its RTL with benches of its own: ``hclk`` or ``clk_core`` starting late, pulses of one to three cycles that one clock domain misses, both resets in either order, a reset in each step of the power sequences, and the way out of test mode (J1 to J6). The plan of release 2.1, which lays the top out again for IR-drop margin and register skew, was reviewed against the 2.0 records before work began (Q1 to Q5). Release 2.2 mends four faults found by tests at the ports of the 2.1 design (U1 to U4). Two of the mends change the plan's slip rule and the tracker's block placement, and the changed plan was reviewed before its RTL, working slips, random and pattern-bound errors and block sequences over periods from 2 to 32,768 (S1 to S6). Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,53 @@ The plan was reviewed against the requirements before design work began. Each fi
      - medium
      - Withdrawn with Q1. The skew aim is set on the project's clock report, the figure that 2.0 published, with the sign-off figure given beside it.
      - ``make clock-report`` and the sign-off command's ``clock_skew_ns`` on the 2.1 top, in ``runs/top_skew_1.rst``
+   * - U1
+     - Tests of 2.1: a slip of a pattern of long runs is never declared. A square wave of 128 ones and 128 zeros (P = 256) with its edges on word boundaries, slipped by 64 bits, leaves every second word with 64 errors and the words between right, so no run of SLIP_WORDS bad words forms. A 256/256 wave slipped by 3 bits leaves one word in four with 3 errors, under SLIP_BITS. The lane reports errors for as long as the stream runs.
+     - high
+     - A second rule (Specification, Lock and slip). The checker watches the error bits of one word at a time, and when they recur unchanged at the same phase in 8 successive periods the tracker searches again. A confirmed phase other than the checker's is taken over as a slip.
+     - lane ``square``; model ``test_slip_of_slow_square_wave_relocks``
+   * - U2
+     - Tests of 2.1: 32 copies of one word followed by 32 of another (P = 4,096) never lock from about one start in 16. After a tie the next block came 16 words later, and where P / gcd(P, 64) is a multiple of 16 the blocks fell on one grid. With the run boundaries on that grid every block lies inside one run and ties.
+     - high
+     - After a round that accepts nothing, the next block starts at the first word whose phase lies 897 to 960 bits after the previous block's first word, so successive blocks overlap and every boundary between two bits lies inside a block within P / 897 + 3 rounds (Specification, Tracking).
+     - lane ``preamble``; model ``test_run_pattern_locks_from_every_start``, ``test_blocks_hold_every_bit_boundary``
+   * - U3
+     - Tests of 2.1: SLIP_BITS took effect in the cycle it changed, while SLIP_WORDS waited for the next restart of the slip count. Written from 4 and 8 to 8 and 0 while locked, one-bit error words declared a slip on the fourth. TOLERANCE likewise changed in the middle of a round.
+     - low
+     - SLIP_BITS is taken with SLIP_WORDS at each restart, and the tracker takes TOLERANCE with the first word of each block.
+     - lane ``errors``
+   * - U4
+     - Tests of 2.1: after ``rst_core_n`` falls, STATUS read SNAP_BUSY for one ``hclk`` cycle and a snapshot read waited, with no snapshot in flight. The ``clk_core`` end of the crossing was cleared first and its toggle came back before the ``hclk`` end was reset. The settings, PRELOAD and command crossings had the same shape.
+     - low
+     - See the crossings in the Specification (Clock-domain crossings): every crossing is mended, so that no transfer waits on a crossing with nothing in flight.
+     - top ``resets``
+   * - S1
+     - Review of the 2.2 plan: a recurrence that declared a slip at once would also fire on an error bound to one place in the pattern. P = 32,768 with one bit wrong at word 100 of every period declares a slip every 4,196 words and takes the same phase over again, so the lock drops about 115,000 times a second. A square wave of 1,024 ones and 1,024 zeros whose falling edge comes one bit late after the capture makes two phases equally good.
+     - high
+     - A recurrence starts a search with the lock held, and only a confirmed phase other than the checker's is a slip, so an error bound to one place changes nothing. The late edge of a slow square wave remains: the lane can change between the two phases every 9 periods, counting the same errors at either. Telling them apart needs the error count of both phases over a whole period, a second comparison at full rate that the banks cannot serve beside the checker. The specification states it.
+     - model ``test_error_at_one_place_declares_no_slip``
+   * - S2
+     - Review of the 2.2 plan: a pattern in which every 1,024-bit stretch occurs twice ties in every round and never locks, for example words A repeated 20 times, B, A repeated 21 times, B (P = 2,752).
+     - medium
+     - None, because it is the limit of a block of 16 words. The specification (Tracking) states it.
+     - none
+   * - S3
+     - Review of the 2.2 plan: at a bit error ratio of 10^-2 most of the 9 words of a watch carry a random error, so a slip of a slow pattern is seen after several hundred periods on average, and after seconds at 2 x 10^-2.
+     - medium
+     - None in the rule. A shorter watch would let random errors start searches that the neighbouring phase of a square wave can win. The specification gives the times, and the first rule still declares a slip that leaves more than SLIP_BITS errors in SLIP_WORDS words.
+     - model ``test_random_errors_declare_no_slip``
+   * - S4
+     - Review of the 2.2 plan: a recurrence that declared a slip at once would add about 3 x 10^-19 slips per word at P = 64 and a bit error ratio of 1/64, where the first rule gives 2.5 x 10^-25.
+     - low
+     - Answered by S1: random errors that recur only start a search, which confirms the checker's phase.
+     - model ``test_random_errors_declare_no_slip``; lane ``errors``
+   * - S5
+     - Review of the 2.2 plan: at TOLERANCE 2 a 256/256 square wave fits five phases (totals 0, 4, 4, 8 and 8), so the sentence that such a pattern has exactly one fitting phase is wrong.
+     - low
+     - Reworded: such a pattern has exactly one phase with the lowest total on an error-free link.
+     - lane ``square``
+   * - S6
+     - Review of the 2.2 plan: a next block placed a fixed 15 words later in the pattern waits up to P / gcd(P, 64) words, 32,767 at P = 32,767, and the bound of Q / 15 + 2 rounds is 60 times loose there.
+     - low
+     - The next block starts at the first word whose phase lies in a 64-bit window, 897 to 960 bits on, which a word reaches within P / 64 + 1 words. The bound is P / 897 + 3 rounds.
+     - model ``test_blocks_hold_every_bit_boundary``

@@ -152,15 +152,43 @@ def test_repeated_stretch_gives_several_fits():
     assert model.fitting_phases(buffer, period, block, 0) == [0, 1500]
 
 
-@pytest.mark.parametrize("period", [1025, 2048, 3000, 4099, 32768])
-def test_block_steps_cover_every_word_position(period):
-    positions = model.word_positions(period)
-    covered = set()
-    start = 0
-    for _ in range(positions):
-        covered.update((start + index) % positions for index in range(model.BLOCK_WORDS))
-        start = (start + model.BLOCK_WORDS) % positions
-    assert covered == set(range(positions))
+def block_starts(period, rounds):
+    """Word indices of the blocks of successive failed rounds, each waiting for its window."""
+    starts = [0]
+    for _ in range(rounds - 1):
+        index = starts[-1] + model.BLOCK_WORDS + period // model.BLOCK_WORDS
+        while (model.BLOCK_STEP_BITS - model.WORD_BITS * (index - starts[-1])) % period >= model.WORD_BITS:
+            index += 1
+        assert index - starts[-1] <= model.BLOCK_WORDS + period // model.BLOCK_WORDS + period // 64 + 1
+        starts.append(index)
+    return starts
+
+
+@pytest.mark.parametrize("period", [1025, 1088, 2048, 2176, 3000, 3840, 4096, 4099, 32767, 32768])
+def test_blocks_hold_every_bit_boundary(period):
+    # a boundary between bits x - 1 and x lies inside a block within P / 897 + 3 rounds
+    held = set()
+    for start in block_starts(period, period // 897 + 3):
+        first = model.WORD_BITS * start
+        held.update((first + offset) % period for offset in range(1, model.BLOCK_WORDS * model.WORD_BITS))
+    assert held == set(range(period))
+
+
+def test_run_pattern_locks_from_every_start():
+    # 32 copies of one word, then 32 of another: blocks inside one run tie
+    rng = random.Random(11)
+    first, second = rng.getrandbits(64), rng.getrandbits(64)
+    period = 4096
+    pattern = sum(first << (64 * index) for index in range(32)) | sum(second << (64 * index) for index in range(32, 64))
+    buffer = model.repeat_bits(pattern, period, model.BUFFER_BITS)
+    for start in range(0, 64, 3):
+        words = model.stream_words(pattern, period, 64 * start, 3000)
+        tracker = model.Tracker(buffer, period, 2)
+        tracker.restart()
+        handovers = [item for item in map(tracker.push, words) if item is not None]
+        assert handovers, f"start {start}: no phase after {tracker.rounds} rounds"
+        first_index, handed = handovers[0]
+        assert handed == (64 * (start + first_index)) % period
 
 
 def test_tracker_hands_over_true_phase():
@@ -194,6 +222,10 @@ def test_tracker_retries_after_several_fits():
 
 # lock and slip
 
+def bits(count, offset=0):
+    return ((1 << count) - 1) << offset
+
+
 def test_lock_after_clean_words():
     monitor = model.LockMonitor(16, 4, 8)
     for _ in range(15):
@@ -207,22 +239,56 @@ def test_zero_settings_read_as_one():
     monitor = model.LockMonitor(0, 0, 8)
     monitor.push(0, False)
     assert monitor.locked
-    assert monitor.push(9, False)
+    assert monitor.push(bits(9), False)
     assert not monitor.locked
 
 
 def test_slip_needs_consecutive_words_above_slip_bits():
-    monitor = model.LockMonitor(1, 4, 8)
+    monitor = model.LockMonitor(1, 4, 8, span=1000)
     monitor.push(0, False)
-    assert not any(monitor.push(errors, False) for errors in (9, 9, 9, 8, 9, 9, 9))
+    assert not any(monitor.push(bits(errors, shift), False) for shift, errors in enumerate((9, 9, 9, 8, 9, 9, 9)))
     assert monitor.locked
-    assert monitor.push(9, False)
+    assert monitor.push(bits(9, 20), False)
     assert not monitor.locked
 
 
 def test_no_slip_while_tracking():
     monitor = model.LockMonitor(16, 4, 8)
-    assert not any(monitor.push(32, True) for _ in range(10))
+    assert not any(monitor.push(bits(32), True) for _ in range(10))
+
+
+@pytest.mark.parametrize("span", [1, 4, 125])
+def test_slip_on_eighth_recurrence(span):
+    # one wrong bit at one phase, the other words right
+    monitor = model.LockMonitor(1, 4, 8, span=span)
+    monitor.push(0, False)
+    declared = []
+    for index in range(span * (model.RECUR_PERIODS + 2)):
+        difference = 1 << 5 if index % span == 0 else 0
+        declared.append(monitor.push(difference, False))
+    assert declared.index(model.RECUR) == span * model.RECUR_PERIODS
+
+
+def test_changed_bits_restart_the_watch():
+    monitor = model.LockMonitor(1, 4, 8, span=3)
+    monitor.push(0, False)
+    words = [1, 0, 0] * 5 + [2, 0, 0] * 9
+    declared = [monitor.push(word, False) for word in words]
+    # the watch on bit 1 starts again at word 15 and sees its eighth recurrence at word 39
+    assert declared.index(model.RECUR) == 15 + 3 * model.RECUR_PERIODS
+
+
+def test_random_errors_declare_no_slip():
+    rng = random.Random(5)
+    monitor = model.LockMonitor(16, 4, 8, span=1)
+    declared = 0
+    for _ in range(200000):
+        difference = 0
+        for bit in range(64):
+            if rng.random() < 1 / 64:
+                difference |= 1 << bit
+        declared += monitor.push(difference, False) is not None
+    assert declared == 0
 
 
 # counters
@@ -357,6 +423,55 @@ def test_lane_relocks_after_slip_and_counts_every_word():
     assert results[203].err_bits > 8 and not results[204].lock
     assert all(result.err_bits == 0 for result in results[300:])
     assert results[-1].lock
+
+
+def square_lane(period):
+    pattern = sum(1 << index for index in range(period // 2))
+    lane = model.Lane(model.Settings(lag_min=period - 4, lag_max=period + 4))
+    lane.step(learn=True)
+    run_lane(lane, model.stream_words(pattern, period, 0, model.BUFFER_WORDS))
+    while lane.state == model.SEARCH:
+        lane.step()
+    assert lane.period == period
+    lane.step(check=True)
+    return lane, pattern
+
+
+def check_stream(lane, pattern, period, phase, count, slip_at=None, slip_bits=0, flip=None):
+    results = []
+    for index in range(count):
+        if index == slip_at:
+            phase = (phase + slip_bits) % period
+        word = model.stream_words(pattern, period, phase, 1)[0]
+        if flip is not None and phase == flip[0]:
+            word ^= flip[1]
+        results.append(lane.step(True, word))
+        phase = model.next_phase(phase, period)
+    return results
+
+
+@pytest.mark.parametrize("period, slip_bits", [(256, 64), (512, 3), (512, 1), (2048, -1)])
+def test_slip_of_slow_square_wave_relocks(period, slip_bits):
+    lane, pattern = square_lane(period)
+    phase = (model.BUFFER_WORDS * 64) % period
+    results = check_stream(lane, pattern, period, phase, 6000, slip_at=1000, slip_bits=slip_bits)
+    assert results[999].lock
+    fell = next(index for index in range(1000, 6000) if not results[index].lock)
+    assert all(result.err_bits == 0 for result in results[fell + 100:])
+    assert results[-1].lock
+
+
+def test_error_at_one_place_declares_no_slip():
+    # one bit wrong at one phase in every period: the search confirms the learned phase
+    period = 2048
+    lane, pattern = lane_in_state(model.LEARNED, period)
+    lane.settings.tolerance = 2
+    lane.step(check=True)
+    phase = (model.BUFFER_WORDS * 64) % period
+    results = check_stream(lane, pattern, period, phase, 3000, flip=(phase, 1 << 7))
+    first = next(index for index, result in enumerate(results) if result.lock)
+    assert all(result.lock for result in results[first:])
+    assert lane.tracker.rounds >= 2
 
 
 # case files

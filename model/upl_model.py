@@ -18,6 +18,8 @@ LAG_LIMIT = 32768
 CORRELATORS = 12
 GROUP_CYCLES = 514
 BLOCK_WORDS = 16
+BLOCK_STEP_BITS = 960
+RECUR_PERIODS = 8
 PREFETCH_WORDS = 8
 ERROR_LATENCY = 5
 
@@ -179,7 +181,7 @@ class Tracker:
         self.mode = "idle"
         self.block = []
         self.block_start = None
-        self.next_start = None
+        self.aligned = False
         self.accepted = None
         self.wait = 0
         self.predicted = None
@@ -190,18 +192,23 @@ class Tracker:
         self.mode = "collect"
         self.block = []
         self.block_start = None
-        self.next_start = None
+        self.aligned = False
 
     def _new_block(self):
         self.mode = "collect"
         self.block = []
-        self.next_start = self.block_start + BLOCK_WORDS
+        self.aligned = True
+
+    def _in_window(self):
+        # the phase lies 897 to 960 bits after the previous block's first word
+        relative = (WORD_BITS * (self.index - self.block_start)) % self.period
+        return (BLOCK_STEP_BITS - relative) % self.period < WORD_BITS
 
     def push(self, word):
         self.index += 1
         if self.mode == "collect":
             if not self.block:
-                if self.next_start is not None and (self.index - self.next_start) % word_positions(self.period):
+                if self.aligned and not self._in_window():
                     return None
                 self.block_start = self.index
             self.block.append(word)
@@ -244,33 +251,67 @@ class Tracker:
 
 # lock and slip
 
+SLIP, RECUR = "slip", "recur"
+
+
 class LockMonitor:
-    def __init__(self, lock_words, slip_words, slip_bits):
+    def __init__(self, lock_words, slip_words, slip_bits, span=1):
         self.lock_words = max(lock_words, 1)
         self.slip_words = max(slip_words, 1)
         self.slip_bits = slip_bits
+        self.span = span
         self.clean_run = 0
         self.bad_run = 0
         self.locked = False
+        self.watch = None
+        self.watch_left = 0
+        self.recurrences = 0
 
-    def push(self, errors, tracking):
-        """Takes one checked word; returns True when it declares a slip.
+    def end_watch(self):
+        self.watch = None
 
-        While the tracker is searching (`tracking`) no new slip is declared
+    def _recurs(self, difference):
+        """Keeps the recurrence watch; returns True at its eighth recurrence."""
+        if self.watch is not None and self.watch_left > 0:
+            self.watch_left -= 1
+            return False
+        if self.watch is not None and difference == self.watch:
+            self.recurrences += 1
+            self.watch_left = self.span - 1
+            if self.recurrences < RECUR_PERIODS:
+                return False
+            self.watch = None
+            return True
+        self.watch = difference if difference else None
+        self.watch_left = self.span - 1
+        self.recurrences = 0
+        return False
+
+    def declare_slip(self):
+        self.locked = False
+        self.clean_run = 0
+        self.bad_run = 0
+        self.end_watch()
+
+    def push(self, difference, tracking):
+        """Takes the error bits of one checked word; returns SLIP when it declares a
+        slip, RECUR when its errors have recurred for RECUR_PERIODS periods, else None.
+
+        While the tracker is searching after a slip (`tracking`) no new slip is declared
         and the lock cannot rise, because the checker still runs at the old phase.
         """
+        errors = difference.bit_count()
+        recurred = self._recurs(difference)
         self.clean_run = self.clean_run + 1 if errors == 0 else 0
         self.bad_run = self.bad_run + 1 if errors > self.slip_bits else 0
         if tracking:
-            return False
+            return None
         if self.bad_run >= self.slip_words:
-            self.locked = False
-            self.clean_run = 0
-            self.bad_run = 0
-            return True
+            self.declare_slip()
+            return SLIP
         if self.clean_run >= self.lock_words:
             self.locked = True
-        return False
+        return RECUR if recurred else None
 
 
 # counters
@@ -382,9 +423,11 @@ class Lane:
         self.state = CHECK
         self.tracker = Tracker(self.buffer, self.pattern_period, settings.tolerance, self.round_words)
         self.tracker.restart()
-        self.monitor = LockMonitor(settings.lock_words, settings.slip_words, settings.slip_bits)
+        self.monitor = LockMonitor(settings.lock_words, settings.slip_words, settings.slip_bits,
+                                   word_positions(self.pattern_period))
         self.checker_phase = None
         self.switch = None
+        self.verifying = False
         self.word_index = -1
 
     def step(self, valid=False, word=0, learn=False, check=False, stop=False):
@@ -434,19 +477,33 @@ class Lane:
         if self.switch is not None and self.word_index == self.switch[0]:
             self.checker_phase = self.switch[1]
             self.switch = None
+            self.monitor.end_watch()
 
         result = Result()
-        tracking = self.tracker.mode != "idle" or self.switch is not None
+        tracking = self.switch is not None or (self.tracker.mode != "idle" and not self.verifying)
         if self.checker_phase is not None:
             expected = expected_word(self.buffer, self.checker_phase)
             result.valid = True
             result.err_bits = error_bits(word, expected)
             result.err = result.err_bits > 0
-            if self.monitor.push(result.err_bits, tracking):
+            outcome = self.monitor.push((word ^ expected) & WORD_MASK, tracking)
+            if outcome == SLIP:
+                self.verifying = False
+                self.tracker.restart()
+            elif outcome == RECUR and not self.verifying:
+                # a search with the lock held; only a new phase is a slip
+                self.verifying = True
                 self.tracker.restart()
             self.checker_phase = next_phase(self.checker_phase, self.pattern_period)
 
         handover = self.tracker.push(word)
         if handover is not None:
+            if self.verifying:
+                self.verifying = False
+                first, phase = handover
+                ahead = (first - self.word_index - 1) * WORD_BITS
+                if phase == (self.checker_phase + ahead) % self.pattern_period:
+                    return result
+                self.monitor.declare_slip()
             self.switch = handover
         return result
