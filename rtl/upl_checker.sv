@@ -25,7 +25,8 @@ module upl_checker (
   output logic             res_err,
   output logic [6:0]       res_err_bits,
   output logic             res_lock,
-  output logic             slip
+  output logic             slip,
+  output logic             verify
 );
 
   localparam logic [1:0] OWNER = 2'd0;
@@ -45,6 +46,7 @@ module upl_checker (
   logic [2:0]       slot;
 
   // fetch phase
+  logic             take;
   logic [14:0]      fetch_phase;
   logic             have_phase;
   logic             fresh_pending;
@@ -110,23 +112,55 @@ module upl_checker (
   logic [6:0]       total;
   logic             res_fresh;
 
+  // recurrence watch
+  logic [2:0]       span_shift;
+  logic [14:0]      watch_reload;
+  logic             watch_on;
+  logic [63:0]      watch_bits;
+  logic [14:0]      watch_left;
+  logic [2:0]       watch_count;
+  logic             watch_due;
+  logic             watch_hit;
+  logic             watch_keep;
+  logic             watch_load;
+  logic             watch_clk;
+  logic             count_recur;
+  logic             res_recur;
+
   // lock and slip
   logic [7:0]       lock_reload;
   logic [7:0]       slip_reload;
+  logic [6:0]       slip_bits;
   logic [7:0]       good_left;
   logic [7:0]       bad_left;
+  logic [6:0]       slip_limit;
   logic             phase_settled;
   logic             settled;
   logic             over_slip;
   logic             slip_count;
+  logic             slip_now;
+  logic             verifying;
+  logic             moved;
 
   assign live_word = active && in_valid;
+
+  // a phase recurs every P / gcd(P, 64) words
+  always_comb begin
+    span_shift = 3'd6;
+    for (int z = 5; z >= 0; z--) begin
+      if (period[z]) begin
+        span_shift = 3'(z);
+      end
+    end
+  end
 
   // settings
   always_ff @(posedge clk) begin
     step_minus_period <= {9'b0, phase_step} - period;
+    watch_reload      <= 15'((period >> span_shift) - 16'd1);
     lock_reload       <= (cfg_lock_words == 8'd0) ? 8'd0 : cfg_lock_words - 8'd1;
     slip_reload       <= (cfg_slip_words == 8'd0) ? 8'd0 : cfg_slip_words - 8'd1;
+    slip_bits         <= cfg_slip_bits;
   end
 
   // check state and pattern words 0 to 2
@@ -157,10 +191,13 @@ module upl_checker (
     end
   end
 
-  // a hand-over applies to the first live word in its cycle or later
-  assign select_phase = confirm ? phase_ahead : fetch_phase;
-  assign select_have  = confirm || have_phase;
-  assign select_fresh = confirm || fresh_pending;
+  // a hand-over applies to the first live word in its cycle or later; one that answers recurring
+  // errors is taken only if it moves the phase
+  assign moved        = !have_phase || phase_ahead != fetch_phase;
+  assign take         = confirm && (!verifying || moved);
+  assign select_phase = take ? phase_ahead : fetch_phase;
+  assign select_have  = take || have_phase;
+  assign select_fresh = take || fresh_pending;
 
   // phase + step - P lies between -P and P, so bit 15 is its sign
   assign phase_sum     = select_phase + {8'b0, phase_step};
@@ -188,7 +225,7 @@ module upl_checker (
         have_phase    <= select_have;
         fresh_pending <= 1'b0;
         slot          <= slot + 3'd1;
-      end else if (confirm) begin
+      end else if (take) begin
         have_phase    <= 1'b1;
         fresh_pending <= 1'b1;
       end
@@ -198,7 +235,7 @@ module upl_checker (
   always_ff @(posedge clk) begin
     if (live_word) begin
       fetch_phase <= next_phase;
-    end else if (confirm) begin
+    end else if (take) begin
       fetch_phase <= phase_ahead;
     end
   end
@@ -345,6 +382,44 @@ module upl_checker (
     end
   end
 
+  // recurrence watch: the error bits of one word, compared with the word at its phase one
+  // pattern period later, eight times over
+  assign watch_due  = watch_on && watch_left == 15'd0 && !diff_fresh;
+  assign watch_hit  = watch_due && difference == watch_bits;
+  assign watch_keep = watch_on && watch_left != 15'd0 && !diff_fresh;
+  assign watch_load = diff_valid && !watch_hit && !watch_keep && difference != 64'd0;
+
+  upl_clock_gate u_watch_clock_gate (
+    .clk         (clk),
+    .enable      (watch_load),
+    .test_enable (test_en),
+    .gated_clk   (watch_clk)
+  );
+
+  always_ff @(posedge watch_clk) begin
+    watch_bits <= difference;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || abort || start || slip) begin
+      watch_on    <= 1'b0;
+      watch_left  <= 15'd0;
+      watch_count <= 3'd0;
+    end else if (diff_valid) begin
+      if (watch_hit) begin
+        watch_on    <= watch_count != 3'd7;
+        watch_left  <= watch_reload;
+        watch_count <= watch_count + 3'd1;
+      end else if (watch_keep) begin
+        watch_left <= watch_left - 15'd1;
+      end else begin
+        watch_on    <= difference != 64'd0;
+        watch_left  <= watch_reload;
+        watch_count <= 3'd0;
+      end
+    end
+  end
+
   for (genvar g = 0; g < 4; g++) begin : g_count
     upl_popcount16 u_count (
       .bits  (difference[16*g +: 16]),
@@ -359,6 +434,7 @@ module upl_checker (
       count_valid <= diff_valid;
     end
     count_fresh <= diff_fresh;
+    count_recur <= diff_valid && watch_hit && watch_count == 3'd7;
     count       <= part_count;
   end
 
@@ -376,24 +452,35 @@ module upl_checker (
       res_err_bits <= count_valid ? total : 7'd0;
       res_fresh    <= count_valid && count_fresh;
     end
+    res_recur <= count_valid && count_recur;
   end
 
   // lock and slip, from the registered results
   // after a slip the words still run at the old phase, which may be right, so neither the
   // lock nor a second slip is counted until the first word at the next taken-over phase
+  // slip_limit is taken with slip_reload at each restart, so one pair judges a run of words
   assign settled    = phase_settled || res_fresh;
-  assign over_slip  = res_err_bits > cfg_slip_bits;
+  assign over_slip  = res_err_bits > slip_limit;
   assign slip_count = settled && over_slip;
+  assign slip_now   = slip_count && bad_left == 8'd0;
 
   always_ff @(posedge clk) begin
     if (rst || abort || start) begin
       res_lock      <= 1'b0;
       slip          <= 1'b0;
+      verify        <= 1'b0;
+      verifying     <= 1'b0;
       phase_settled <= 1'b0;
       good_left     <= lock_reload;
       bad_left      <= slip_reload;
+      slip_limit    <= slip_bits;
     end else begin
-      slip <= 1'b0;
+      slip   <= 1'b0;
+      verify <= 1'b0;
+      if (res_valid && settled && res_recur && !verifying && !slip_now) begin
+        verify    <= 1'b1;
+        verifying <= 1'b1;
+      end
       if (res_valid) begin
         if (res_err || !settled) begin
           good_left <= lock_reload;
@@ -403,21 +490,36 @@ module upl_checker (
           good_left <= good_left - 8'd1;
         end
 
-        if (!slip_count) begin
-          bad_left <= slip_reload;
-        end else if (bad_left != 8'd0) begin
-          bad_left <= bad_left - 8'd1;
+        if (slip_now) begin
+          slip       <= 1'b1;
+          verifying  <= 1'b0;
+          res_lock   <= 1'b0;
+          good_left  <= lock_reload;
+          bad_left   <= slip_reload;
+          slip_limit <= slip_bits;
+        end else if (!slip_count) begin
+          bad_left   <= slip_reload;
+          slip_limit <= slip_bits;
         end else begin
-          slip      <= 1'b1;
-          res_lock  <= 1'b0;
-          good_left <= lock_reload;
-          bad_left  <= slip_reload;
+          bad_left <= bad_left - 8'd1;
         end
 
-        if (slip_count && bad_left == 8'd0) begin
+        if (slip_now) begin
           phase_settled <= 1'b0;
         end else if (res_fresh) begin
           phase_settled <= 1'b1;
+        end
+      end
+
+      // the search after recurring errors ends: a new phase is a slip, declared at the hand-over
+      if (confirm && verifying) begin
+        verifying <= 1'b0;
+        if (moved) begin
+          res_lock      <= 1'b0;
+          phase_settled <= 1'b0;
+          good_left     <= lock_reload;
+          bad_left      <= slip_reload;
+          slip_limit    <= slip_bits;
         end
       end
     end

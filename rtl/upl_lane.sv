@@ -85,6 +85,7 @@ module upl_lane #(
   logic [6:0]       chk_err_bits;
   logic             chk_lock;
   logic             slip;
+  logic             verify;
   logic [6:0]       phase_step;
   logic             confirm;
   logic [14:0]      phase_ahead;
@@ -260,7 +261,8 @@ module upl_lane #(
     .res_err        (chk_err),
     .res_err_bits   (chk_err_bits),
     .res_lock       (chk_lock),
-    .slip           (slip)
+    .slip           (slip),
+    .verify         (verify)
   );
 
   upl_tracker u_tracker (
@@ -273,6 +275,7 @@ module upl_lane #(
     .in_data       (in_data),
     .cfg_tolerance (tolerance),
     .slip          (slip),
+    .verify        (verify),
     .test_en       (scan_en),
     .trk_req       (trk_req),
     .trk_row       (trk_row),

@@ -8,6 +8,7 @@ module upl_tracker (
   input  logic [63:0]      in_data,
   input  logic [6:0]       cfg_tolerance,
   input  logic             slip,
+  input  logic             verify,
   input  logic             test_en,
   output logic [3:0]       trk_req,
   output logic [3:0][7:0]  trk_row,
@@ -65,9 +66,14 @@ module upl_tracker (
   logic [14:0]      live_phase;
   logic [14:0]      live_phase_stepped;
   logic [14:0]      align_target;
+  logic [15:0]      align_distance;
+  logic [15:0]      align_wrapped;
+  logic             align_near;
   logic             align;
 
   // block of live words
+  logic [6:0]       block_tolerance;
+  logic             tolerance_clk;
   logic             block_clk;
   logic             fill_take;
   logic [3:0]       fill_count;
@@ -166,11 +172,16 @@ module upl_tracker (
   assign phase_step  = step;
   assign phase_ahead = live_phase;
 
+  // after a failed round the next block starts at the first word whose phase lies 897 to 960
+  // bits after the last block's start, that is when live_phase is at most 63 bits short of
+  // its value at the last block word; blocks then overlap and reach every alignment
+  assign align_distance = {1'b0, align_target} - {1'b0, live_phase};
+  assign align_wrapped  = align_distance + period;
+  assign align_near     = align_distance[15] ? align_wrapped[15:6] == 10'd0 : align_distance[15:6] == 10'd0;
+
   // block capture, on a gated clock
-  // after a failed round the next block waits until live_phase is back at its value after
-  // the last block word, which is 16 words on, modulo P / gcd(P, 64)
   assign fill_take = in_valid
-                  && ((state == FILL && (!align || live_phase == align_target))
+                  && ((state == FILL && (!align || align_near))
                    || state == CONFIRM_FILL);
 
   upl_clock_gate u_block_gate (
@@ -185,6 +196,18 @@ module upl_tracker (
     for (int i = 0; i < 15; i++) begin
       block[i] <= block[i+1];
     end
+  end
+
+  // the tolerance of a block is the one set when its first word is taken
+  upl_clock_gate u_tolerance_gate (
+    .clk         (clk),
+    .enable      (fill_take && fill_count == 4'd0),
+    .test_enable (test_en),
+    .gated_clk   (tolerance_clk)
+  );
+
+  always_ff @(posedge tolerance_clk) begin
+    block_tolerance <= cfg_tolerance;
   end
 
   // live phase
@@ -357,7 +380,7 @@ module upl_tracker (
     .window     (window),
     .probe      (probe),
     .candidates (window_candidates),
-    .tolerance  (cfg_tolerance),
+    .tolerance  (block_tolerance),
     .in_meta    (window_meta),
     .out_valid  (result_valid),
     .match      (result_match),
@@ -405,7 +428,7 @@ module upl_tracker (
         step         <= 7'd64;
         sequence_run <= 1'b0;
         epoch        <= epoch + 2'd1;
-      end else if (slip && state >= FILL) begin
+      end else if ((slip || verify) && state >= FILL) begin
         state        <= FILL;
         align        <= 1'b0;
         fill_count   <= 4'd0;
@@ -466,7 +489,7 @@ module upl_tracker (
               fill_count <= fill_count + 4'd1;
               align      <= 1'b0;
               if (fill_count == 4'd15) begin
-                align_target   <= live_phase_stepped;
+                align_target   <= live_phase;
                 fit_found      <= 1'b0;
                 sequence_run   <= 1'b1;
                 sequence_kind  <= KIND_SCAN;
