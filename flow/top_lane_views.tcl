@@ -48,6 +48,21 @@ puts "lane view $corner from the [expr {$source eq "route" ? "routed" : "placed"
 
 set name upl_lane_[string tolower $corner]
 write_timing_model -library_name $name $views/$name.lib
+
+# The view's setup arc at an input pin credits the clock insertion of the register that binds it.
+# A bound at the top that leaves the clock latency out cannot see that insertion, so the top's
+# views read it from this table, pin by pin: the early clock arrival at the register that ends the
+# pin's worst setup path.
+set table [open $views/$name.insertion w]
+foreach port [all_inputs -no_clocks] {
+  set ends [find_timing_paths -from $port -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} continue
+  set register [get_cells -of_objects [get_property [lindex $ends 0] endpoint]]
+  set clock_pin [get_pins -quiet -of_objects $register -filter "is_register_clock == 1"]
+  if {[llength $clock_pin] != 1} continue
+  puts $table [format "%s %.3f" [get_full_name $port] [get_property $clock_pin arrival_min_rise]]
+}
+close $table
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/upl_lane.lef
 }

@@ -49,6 +49,16 @@ foreach file [glob $views/view_func*.sdc] {
 }
 set crossings {}
 
+# clock insertion inside the lane at each of its input pins
+set insertion [dict create]
+set table [open $build/lane/upl_lane_[string tolower $corner].insertion]
+foreach line [split [read $table] \n] {
+  if {[llength $line] == 2} {
+    dict set insertion {*}$line
+  }
+}
+close $table
+
 # Inputs: setup by the early clock arrival at each capturing register. Where a port's bound ends at
 # several registers with different arrivals, the arc moves by the latency of the one that the bound
 # leaves least slack, which is min(slack + latency) - min(slack).
@@ -69,8 +79,20 @@ foreach port [all_inputs -no_clocks] {
       if {[llength $clock_pin] != 1} {
         error "[get_full_name $port]: a bounded path ends at [get_full_name $register], which is no register or clock gate"
       }
-      lappend latency [get_property $clock_pin arrival_min_rise]
-      lappend slack [get_property $end slack]
+      set end_latency [get_property $clock_pin arrival_min_rise]
+      set end_slack [get_property $end slack]
+      # at a lane pin the bound ends at the lane's register, one insertion later, whose setup the
+      # lane's arc already holds
+      if {[get_property [get_lib_cells -of_objects $register] name] eq "upl_lane"} {
+        set lane_pin [get_property [get_property $end endpoint] name]
+        if {![dict exists $insertion $lane_pin]} {
+          error "[get_full_name $port]: no lane insertion for pin $lane_pin"
+        }
+        set end_latency [expr {$end_latency + [dict get $insertion $lane_pin]}]
+        set end_slack [expr {$end_slack - [dict get $insertion $lane_pin]}]
+      }
+      lappend latency $end_latency
+      lappend slack $end_slack
     }
     if {[llength $latency]} {
       set late [lmap end_slack $slack end_latency $latency { expr {$end_slack + $end_latency} }]

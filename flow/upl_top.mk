@@ -9,7 +9,8 @@ TOP_SDC       := constraints/upl_top.sdc constraints/upl_top_func.sdc constraint
                  constraints/upl_top_shift.sdc
 TOP_LANE_LEF   = $(TOP_BUILD)/lane/upl_lane.lef
 TOP_LANE_LIB   = $(TOP_BUILD)/lane/upl_lane_ss.lib
-TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_BUILD)/lane/upl_lane_ff.lib $(TOP_BUILD)/lane/upl_lane_tt.lib
+TOP_LANE_VIEWS = $(TOP_LANE_LEF) $(TOP_LANE_LIB) $(TOP_BUILD)/lane/upl_lane_ff.lib $(TOP_BUILD)/lane/upl_lane_tt.lib \
+  $(foreach corner,ss ff tt,$(TOP_BUILD)/lane/upl_lane_$(corner).insertion)
 TOP_CELL_LEFS  = $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # floorplan
