@@ -288,8 +288,10 @@ Resets
 ------
 
 Every register is reset synchronously, because the kit's scan flip-flops have no asynchronous reset.
-Both reset inputs are synchronized inside the block, so they may be asserted and released at any time
-in the clock cycle, as long as every low pulse lasts its minimum length below. The minimum lengths
+``rst_core_n`` is synchronized inside the block, so it may be asserted and released at any time in the
+clock cycle. ``hresetn`` may be asserted at any time and must be released on ``hclk``, because the
+``hclk`` registers take it with no synchronizer. Every low pulse must last its minimum length below.
+The minimum lengths
 count cycles of running clocks. ``clk_core`` must run for at least 16 cycles while ``rst_core_n`` is
 low, because the synchronized reset asserts only on its edges. If ``clk_core`` is stopped through the
 whole reset, the lane clock enable registers keep their power-on values, and lanes can take clock edges

@@ -35,7 +35,7 @@ Top-level ports
      -
      - north
      - M5
-     - AHB-Lite clock, 250 MHz, asynchronous to ``clk_core``
+     - AHB-Lite clock, at most 250 MHz, asynchronous to ``clk_core``
    * - ``hresetn``
      - in
      - ``hclk``
@@ -274,6 +274,8 @@ Commands and their outcome in each state:
 
 LEARN sets the code to NONE and the period and minimum count to 0. If commands arrive in one cycle, LEARN is taken before CHECK and CHECK before STOP, and only one is taken. A refused command leaves the state unchanged.
 
+A STOP that reaches the lane in the cycle in which its capture or search ends is taken (IDLE, STOPPED). A CHECK in that cycle is refused. At the end of a capture the search still starts, and at the end of a search the search's outcome stands in place of NO_PATTERN. From the bus, either order can occur.
+
 Result timing
 -------------
 
@@ -284,11 +286,12 @@ AHB-Lite slave
 
 The slave runs on ``hclk`` and is reset by ``hresetn`` directly, so a transfer in the first cycle after ``hresetn`` rises is served. It takes an address phase when ``hsel``, ``hready`` and ``htrans[1]`` are high. Only single 32-bit aligned transfers are supported (``hsize`` = 2, ``haddr[1:0]`` = 0). Bursts are served as a sequence of single transfers.
 
-A transfer ends in one of three ways:
+A transfer ends in one of four ways:
 
 - OKAY with no wait state. This is the normal case.
 - OKAY after wait states, only in the cases of the table below.
 - ERROR, in two cycles: ``hreadyout`` low with ``hresp`` high, then ``hreadyout`` and ``hresp`` high. An address phase offered in the first ERROR cycle is not taken, because ``hready`` is low then. A write that ends in ERROR changes nothing.
+- ERROR after wait states, when CORE_RESET rises while a write waits.
 
 .. list-table:: Wait states and ERROR
    :header-rows: 1
@@ -387,7 +390,7 @@ Global group
 
 STATUS fields:
 
-- SNAP_BUSY is set by an accepted SNAPSHOT write and cleared when the copy has been made in ``clk_core`` and that has been seen in ``hclk``.
+- SNAP_BUSY is set by an accepted SNAPSHOT write with SNAP = 1 and cleared when the copy has been made in ``clk_core`` and that has been seen in ``hclk``.
 - CORE_RESET is 1 while the ``clk_core`` side is in reset, as seen through a synchronizer.
 - CLAMP_ACTIVE is 1 while the clamps hold the lane outputs, as seen through a synchronizer. It is 0 in test mode.
 - READY[k] is 1 when lane k is out of reset and its settings and PRELOAD have been loaded since the last reset of either clock domain.
@@ -488,12 +491,14 @@ Lane k (0 to 7) starts at 0x100 + 0x40 * k. Offsets:
 
 A COMMAND write with no bit set is ignored with OKAY. With several of LEARN, CHECK and STOP set, the lane takes only the first in that order. CLEAR may be combined with any of them.
 
-STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports, carried to ``hclk`` as one group, so a read never mixes two lane states. A status change reaches these registers within 6 ``hclk`` cycles plus 4 ``clk_core`` cycles. While the clamps are active they read the clamp value, 0. LOCK follows ``res_lock`` through a synchronizer.
+STATE, PERIOD, MIN_COUNT and SEARCH_CYCLES are copies of the lane's status ports, carried to ``hclk`` as one group, so a read never mixes two lane states. A status change reaches these registers within 6 ``hclk`` cycles plus 4 ``clk_core`` cycles. While the clamps are active they read the clamp value, 0, apart from READY. Within one ``hclk`` cycle of CORE_RESET rising they read 0, and apart from READY they stay 0 until the lane's status next changes after the reset. LOCK follows ``res_lock`` through a synchronizer.
+
+SEARCH_CYCLES is cleared when a search starts and counts while it runs. It keeps its value through LEARN and CAPTURE until the next search starts, and a STOP leaves the count reached.
 
 Settings
 --------
 
-Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The top raises the lane's ``cfg_load`` in the first cycle in which the shadow holds a new value, and the lane's settings follow two cycles after the shadow. A setting write and a later command write are at least one ``hclk`` cycle (4 cycles at the nominal clocks) apart, and both cross through two-flop synchronizers with one more register stage, so the command reaches the lane's pin at least 3 cycles after the shadow and 1 cycle after the lane has taken the setting. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search. TOLERANCE takes effect with the tracker's next block, and LOCK_WORDS, SLIP_WORDS and SLIP_BITS when the lock and slip counters next restart (after an error word, or a word with at most SLIP_BITS errors).
+Each lane's four settings registers, and PRELOAD, live in ``hclk`` and are copied into ``clk_core`` shadow registers as one group. Every accepted write to a group starts an update, which loads the whole group into its shadow. A write to the group waits while the previous update is in flight, so the shadow never loads a value that is changing. The top raises the lane's ``cfg_load`` in the first cycle in which the shadow holds a new value, and the lane's settings follow two cycles after the shadow. A setting write and a later command write are at least one ``hclk`` cycle (4 cycles at the nominal clocks) apart, and both cross through two-flop synchronizers with one more register stage, so the command reaches the lane's pin at least 3 cycles after the shadow and 1 cycle after the lane has taken the setting. LAG_MIN, LAG_MAX and THRESHOLD take effect at the start of the next search. TOLERANCE takes effect with the tracker's next block, and LOCK_WORDS, SLIP_WORDS and SLIP_BITS when the lock and slip counters next restart (when CHECK is taken, after an error word, or a word with at most SLIP_BITS errors). Until the first error word of a check, the lock counts the LOCK_WORDS in effect when CHECK was taken.
 
 After a reset of either clock domain, every group is loaded again from its ``hclk`` registers before READY rises, so the settings in use always equal the registers that software reads.
 
@@ -508,6 +513,8 @@ CLEAR, a lane command, loads both counters of that lane with PRELOAD and clears 
 - increment and SNAPSHOT: the snapshot holds the count before that cycle's word.
 - CLEAR and SNAPSHOT: the snapshot holds the count before the CLEAR.
 - a carry out of bit 47 and SNAPSHOT: the snapshot's WRAP flag is the one before that cycle.
+
+A CLEAR written after a PRELOAD write loads the new PRELOAD, and a SNAPSHOT written after a CLEAR holds the cleared counts.
 
 Counters and snapshots are reset by ``rst_core_n`` and keep their values while the lanes are powered down.
 
@@ -526,11 +533,13 @@ CLAMP_EN and LANE_RST are set at reset. Both reach ``clk_core`` through synchron
      - t + 1
    * - clamps active (with CLAMP_EN = 0 as well)
      - from t + 2
+   * - clamps active, with CLAMP_EN = 1 in the same write and seen in cycle t as well
+     - from t + 1
    * - first lane clock edge after LANE_RST is cleared, the lane reset asserted
      - t + 2
    * - lane reset released (``rst_n`` rises)
      - t + 66
-   * - clamps released and READY set in ``clk_core``, if CLAMP_EN = 0 and the settings are loaded
+   * - READY set in ``clk_core`` once the settings are loaded, and the clamps released if CLAMP_EN = 0
      - t + 70
 
 A ``clk_core`` reset stops the lane clocks and, because the synchronized LANE_RST reads as 1 during it, keeps them stopped until LANE_RST is seen as 0 after the reset. The lanes then pass the sequence above. ``rst_core_n`` itself stops every lane clock and closes every clamp while it is low, without a clock edge. The lane clock pulse under way when it falls is completed, and ``pb_lock``, ``pb_err_valid`` and ``pb_err`` fall to 0 without a clock edge, within one ``clk_core`` period less their 550 ps budget, so the pattern block's first capture that would have repeated a lane's last result reads 0. After ``rst_core_n`` rises, the synchronized reset keeps the lane clocks stopped until the power control has cleared their enables, so a lane clock starts again only with the lane held in reset. A pulse of ``rst_core_n`` must last its minimum length (Specification, Resets), and what a shorter one does is given in the specification (Specification, Short pulses).
