@@ -35,7 +35,7 @@ The lane has N_CORR correlators (parameter, 4 to 12; 12 in this design). Lags ar
 
 After the last word of a group, the lowest lag of the group whose count is at most THRESHOLD ends the search. Otherwise the next group starts at L0 + N_CORR. In the last group, correlators whose lag lies above LAG_MAX are masked. No read goes past word 1,023; window bits beyond it are read as 0 and are used by no unmasked correlator.
 
-The two streams read two banks in each cycle. Lagged word L0 / 64 + s is read in slot s of the group, and reference word r in slot r + 2, or in slot r + 1 when (L0 / 64) mod 4 is 2, so the two reads never address the same bank. The search runs alone in the lane, so it is never delayed by another requester. A group takes 514 slots, and the next group's reads start in the slot after the last one while the previous group's counts are still being summed and compared. If that group finds the period, the later group is cancelled. The search therefore compares 512 x 64 x N_CORR / 514 pairs per cycle, 99.6% of 64 x N_CORR. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.40 M cycles. When no period is found, the period and minimum count read 0. A search that finds its period in its G-th group spends exactly 514 G + 15 cycles in SEARCH, which SEARCH_CYCLES reports.
+The two streams read two banks in each cycle. Lagged word L0 / 64 + s is read in slot s of the group, and reference word r in slot r + 2, or in slot r + 1 when (L0 / 64) mod 4 is 2, so the two reads never address the same bank. The search runs alone in the lane, so it is never delayed by another requester. A group takes 514 slots, and the next group's reads start in the slot after the last one while the previous group's counts are still being summed and compared. If that group finds the period, the later group is cancelled. The search therefore compares 512 x 64 x N_CORR / 514 pairs per cycle, 99.6% of 64 x N_CORR. A full search over 32,768 lags at N_CORR = 12 takes 2,731 groups, about 1.40 M cycles. When no period is found, the period and minimum count read 0. A search that ends in its G-th group spends exactly 514 G + 15 cycles in SEARCH, with or without a period, and one with an empty lag range spends 3. SEARCH_CYCLES reports it.
 
 Checking
 ~~~~~~~~
@@ -68,7 +68,7 @@ The hand-over gives the checker the phase of the word K places after the next li
 Lock and slip
 ~~~~~~~~~~~~~
 
-The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checked words with no error. A slip is declared when SLIP_WORDS consecutive checked words each carry more than SLIP_BITS errors. The lock is then cleared and the tracker searches again while the checker keeps counting at the old phase. After the new phase is taken over, the lock rises again after LOCK_WORDS error-free words. After a slip the lock stays cleared and no further slip is declared until the first word checked at the newly taken-over phase, and LOCK_WORDS counts from that word. The block that the tracker takes after a slip holds only words that arrived after it. A LOCK_WORDS or SLIP_WORDS of 0 is read as 1.
+The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checked words with no error. A slip is declared when SLIP_WORDS consecutive checked words each carry more than SLIP_BITS errors. The lock is then cleared and the tracker searches again while the checker keeps counting at the old phase. After the new phase is taken over, the lock rises again after LOCK_WORDS error-free words. After a slip the lock stays cleared and no further slip is declared until the first word checked at the newly taken-over phase, and LOCK_WORDS counts from that word. The block that the tracker takes after a slip holds only words that arrived after it. A LOCK_WORDS or SLIP_WORDS of 0 is read as 1. Only a slip, STOP, LEARN or a reset clears the lock, so ``res_lock`` is 0 outside CHECK. It changes in the cycle after the result of the word that sets or clears it, or after the hand-over that declares a slip (below). ``res_err`` is 0 in a cycle without ``res_valid``.
 
 A slip of a pattern of long runs puts its errors into isolated words, or leaves only a few bits wrong in a word, so the rule above may never see it. Such errors recur, because a wrong phase gives the same error bits every time the phase comes round, so the checker also watches for errors that recur. It keeps the error bits of one checked word and compares them with the word checked Q = P / gcd(P, 64) words later, which is at the same phase. A difference ends the watch, and the next error word, that word included, starts a new one. A watch also ends at a slip and at the first word checked at a newly taken-over phase. When the bits have recurred unchanged in 8 successive periods, the tracker searches again while the lock and the count go on. If it confirms a phase other than the checker's, the checker takes that phase over, and the slip is declared at the hand-over with the lock cleared as above. If it confirms the checker's own phase, as it does for an error that belongs to one place in the pattern, nothing changes.
 
