@@ -1,6 +1,7 @@
 module upl_command_cdc (
   input  logic       hclk,
   input  logic       host_rst,
+  input  logic       core_reset,
   input  logic       start,
   input  logic [3:0] command_in,
   input  logic       scan_en,
@@ -54,7 +55,9 @@ module upl_command_cdc (
     .q   (acknowledge_seen)
   );
 
-  assign busy = request ^ acknowledge_seen;
+  // masked by core_reset, because the acknowledge cleared by a clk_core reset can arrive in the
+  // cycle in which core_reset asserts, one edge before this end is cleared
+  assign busy = (request ^ acknowledge_seen) & ~core_reset;
 
   // clk_core end
   upl_sync u_request_sync (

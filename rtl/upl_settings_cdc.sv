@@ -4,6 +4,7 @@ module upl_settings_cdc #(
 ) (
   input  logic             hclk,
   input  logic             host_rst,
+  input  logic             core_reset,
   input  logic             start,
   input  logic [WIDTH-1:0] data,
   output logic             busy,
@@ -46,7 +47,9 @@ module upl_settings_cdc #(
     .q   (acknowledge_seen)
   );
 
-  assign in_flight = update ^ acknowledge_seen;
+  // masked by core_reset, because the acknowledge cleared by a clk_core reset can arrive in the
+  // cycle in which core_reset asserts, one edge before this end is cleared
+  assign in_flight = (update ^ acknowledge_seen) & ~core_reset;
   assign busy      = in_flight | pending;
 
   // clk_core end

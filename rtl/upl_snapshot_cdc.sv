@@ -3,6 +3,7 @@ module upl_snapshot_cdc #(
 ) (
   input  logic hclk,
   input  logic host_rst,
+  input  logic core_reset,
   input  logic start,
   output logic busy,
   input  logic clk_core,
@@ -33,7 +34,10 @@ module upl_snapshot_cdc #(
     .q   (done_seen)
   );
 
-  assign busy = request ^ done_seen;
+  // busy is masked by core_reset, because a clk_core reset clears the far end first and its done
+  // toggle can arrive in the cycle in which core_reset asserts, one edge before request is cleared.
+  // host_rst would carry hresetn straight to hreadyout, and hresetn clears this end first anyway.
+  assign busy = (request ^ done_seen) & ~core_reset;
 
   // clk_core end
   // done toggles on the edge that writes the last counter segment, so the

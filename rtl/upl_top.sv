@@ -177,6 +177,7 @@ module upl_top #(
   ) u_preload_cdc (
     .hclk          (hclk),
     .host_rst      (handshake_rst_hclk),
+    .core_reset    (core_reset_hclk),
     .start         (preload_start),
     .data          (preload_hclk),
     .busy          (preload_busy),
@@ -223,6 +224,7 @@ module upl_top #(
   upl_snapshot_cdc u_snapshot_cdc (
     .hclk          (hclk),
     .host_rst      (handshake_rst_hclk),
+    .core_reset    (core_reset_hclk),
     .start         (snapshot_start),
     .busy          (snap_busy),
     .clk_core      (clk_core),
@@ -437,6 +439,7 @@ module upl_top #(
     ) u_settings_cdc (
       .hclk          (hclk),
       .host_rst      (handshake_rst_hclk),
+      .core_reset    (core_reset_hclk),
       .start         (settings_start),
       .data          (settings),
       .busy          (settings_busy),
@@ -452,6 +455,7 @@ module upl_top #(
     upl_command_cdc u_command_cdc (
       .hclk          (hclk),
       .host_rst      (handshake_rst_hclk),
+      .core_reset    (core_reset_hclk),
       .start         (command_start),
       .command_in    (hwdata[3:0]),
       .scan_en       (scan_en),
