@@ -265,7 +265,7 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - U4
      - Tests of 2.1: after ``rst_core_n`` falls, STATUS read SNAP_BUSY for one ``hclk`` cycle and a snapshot read waited, with no snapshot in flight. The ``clk_core`` end of the crossing was cleared first and its toggle came back before the ``hclk`` end was reset. The settings, PRELOAD and command crossings had the same shape.
      - low
-     - See the crossings in the Specification (Clock-domain crossings): every crossing is mended, so that no transfer waits on a crossing with nothing in flight.
+     - The ``hclk`` copy of the core reset masks the ``hclk`` end's in-flight state of the snapshot, settings, PRELOAD and command crossings from the cycle it rises, one edge before its synchronous reset clears them (Specification, Clock-domain crossings).
      - top ``resets``
    * - S1
      - Review of the 2.2 plan: a recurrence that declared a slip at once would also fire on an error bound to one place in the pattern. P = 32,768 with one bit wrong at word 100 of every period declares a slip every 4,196 words and takes the same phase over again, so the lock drops about 115,000 times a second. A square wave of 1,024 ones and 1,024 zeros whose falling edge comes one bit late after the capture makes two phases equally good.

@@ -390,7 +390,7 @@ Global group
 
 STATUS fields:
 
-- SNAP_BUSY is set by an accepted SNAPSHOT write with SNAP = 1 and cleared when the copy has been made in ``clk_core`` and that has been seen in ``hclk``.
+- SNAP_BUSY is set by an accepted SNAPSHOT write with SNAP = 1 and cleared when the copy has been made in ``clk_core`` and that has been seen in ``hclk``. It is 0 while CORE_RESET is 1.
 - CORE_RESET is 1 while the ``clk_core`` side is in reset, as seen through a synchronizer.
 - CLAMP_ACTIVE is 1 while the clamps hold the lane outputs, as seen through a synchronizer. It is 0 in test mode.
 - READY[k] is 1 when lane k is out of reset and its settings and PRELOAD have been loaded since the last reset of either clock domain.

@@ -162,7 +162,7 @@ Clock-domain crossings
      - two-flop reset synchronizer, resets the ``clk_core`` ends of every handshake and the power control's LANE_RST synchronizer
    * - ``rst_core_n``
      - to ``clk_core`` and ``hclk``
-     - two-flop reset synchronizer in each domain
+     - two-flop reset synchronizer in each domain; its ``hclk`` copy (CORE_RESET) resets the ``hclk`` ends of every handshake and masks their in-flight state from the cycle it rises, because a toggle cleared in ``clk_core`` can return at that edge
 
 Synchronizers stand behind the wrapper ``upl_sync``.
 
