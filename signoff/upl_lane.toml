@@ -32,8 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after placement"
 
+# the period search: the workload run's window of full-width groups, between two figures that the
+# bench prints
 [power]
 workload = "test=workload"
+from_ns = "search_window_start_ns"
+to_ns = "search_window_end_ns"
 
 # lane budgets, derived from the top's in the lane's constraints: every port is registered at its pin
 [[timing.port]]
