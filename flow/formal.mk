@@ -4,7 +4,8 @@ SBY           ?= sby
 FORMAL_BUILD  ?= $(BUILD)/formal
 # the inverted correlator clock takes two proofs: the correlator against its mutant at the
 # search's read edges, and the search's read window, which the first one assumes
-FORMAL_PROOFS ?= search_group_advance correlator_read_window correlator_inverted_clock tracker_last_step
+FORMAL_PROOFS ?= search_group_advance correlator_read_window correlator_inverted_clock tracker_last_step \
+                 checker_watch_reset
 
 .PHONY: formal-survivors
 

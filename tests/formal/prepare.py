@@ -15,6 +15,7 @@ import sys
 from pathlib import Path
 
 PLAIN = [
+    "upl_checker.sv",
     "upl_clock_gate.sv",
     "upl_correlator.sv",
     "upl_search.sv",
@@ -52,6 +53,16 @@ MUTANTS = {
         ("(state == RUN) & (slot > 10'd1)}",
          "(state == RUN) & (slot > 10'd0)}"),
     ]),
+    # bit 13 of watch_left's reset value inverted
+    "checker_watch_reset": ("upl_checker.sv", "upl_checker", [
+        ("      watch_left  <= 15'd0;\n",
+         "      watch_left  <= 15'h2000;\n"),
+    ]),
+    # bench-killed neighbour: 'difference != 64'd0' inverted in watch_load
+    "checker_watch_load": ("upl_checker.sv", "upl_checker", [
+        ("!watch_hit && !watch_keep && difference != 64'd0;",
+         "!watch_hit && !watch_keep && !(difference != 64'd0);"),
+    ]),
     # 'rst || abort' stuck at 0 as the reset condition of last_step alone
     "tracker_last_step": ("upl_tracker.sv", "upl_tracker", [
         ("            last_step     <= period_minus_one[14:4];\n", ""),
@@ -72,7 +83,7 @@ MUTANTS = {
     ]),
 }
 
-ASSERTION = re.compile(r"^\s*\w+:\s*assert property\b.*;\n|^\s*assert property\b.*;\n", re.M)
+ASSERTION = re.compile(r"^\s*(\w+:\s*)?assert property\b.*?;\n", re.M | re.S)
 
 
 def strip_assertions(text):
