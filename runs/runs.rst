@@ -477,3 +477,13 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,260 um2 outline, die 134,420 um2
+   * - ``mutants_4``
+     - lane ``4258cf66235c``, top ``01bb2ea24e02``
+     - default mutant draws of the 2.2 RTL: lane 29 of 30 and 18 of 20 after two bench cases (28 and 17
+       before), top 28 of 30 and 18 of 20 unchanged; lane #98 proved equivalent
+     -
+     -
+     -
+     -
+     -
+     -
