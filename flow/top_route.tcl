@@ -260,9 +260,18 @@ set_propagated_clock [all_clocks]
 # Sign-off read up to twice the flow's slew at the far end of some long routed nets (476 ps against
 # 230 ps, 65 um from an INVx2), over the limit of 320 ps, so the routed repair works to 200 ps. The
 # limit holds in this session only; the SDC keeps the specification's.
+# Flat timing counts the pattern-block outputs' hold from a register at the mean arrival of every
+# register, the lanes' own included, which stands later than the reference of this session, where
+# each lane is one clock pin. On the first layout of 2.2, pb_err[7] had 36.6 ps of hold at FF in
+# this session and 9.2 ps flat, so the routed repair holds these outputs to PATTERN_HOLD_ALLOWANCE
+# more, as a negative minimum output delay. It holds in the repair only; the SDC keeps the
+# specification's budget.
+set pattern_block [get_ports {pb_lock[*] pb_err_valid[*] pb_err[*]}]
 if {$::env(ROUTED_REPAIR) ne ""} {
   set_max_transition 200 [current_design]
+  set_output_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(PATTERN_HOLD_ALLOWANCE)}] $pattern_block
   source $::env(ROUTED_REPAIR)
+  set_output_delay {*}[at_mean_arrival clk_core] -min 0 $pattern_block
   extract_for_timing $rules $build/route.spef
 }
 
