@@ -487,3 +487,35 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      -
      -
      -
+   * - ``views_liberty_1``
+     - lane ``272405be2588``, top ``4738256bccd7``
+     - the top's Liberty views, written with each lane pin's own clock insertion for bounds that leave
+       the latency out, on the layouts of ``e908d4e``: ``views-check-liberty`` passed at every corner,
+       ``rst_core_n`` 3.79 ps optimistic at TT (16.1 in ``make_signoff_11``)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``lane_signoff_3``
+     - lane ``4258cf66235c``
+     - whole sign-off run of the 2.2 lane with ``--record``, power over the search window: SIGNOFF PASS,
+       28 checks; IR on VDDL 0.43% at 24.0 mW
+     - +63.5 lane (sign-off)
+     - 0
+     - +16.1 lane (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,420 um2 outline
+   * - ``top_signoff_4``
+     - lane ``4258cf66235c``, top ``01bb2ea24e02``
+     - whole sign-off run of the 2.2 top at ``2faecbd`` with ``--record``, power over the search window:
+       SIGNOFF PASS, 29 checks, every goal met (VDDL 1.25%, VSS 1.06%, VDD 0.49%); flat timing passes
+       after the routed repair's allowance on the pattern-block outputs (the first layout: +9.2 ps)
+     - +32.5 top (sign-off), +52.5 flat
+     - 0
+     - +10.2 top (sign-off, FF), +11.5 flat
+     - 0
+     - 0
+     - die 135,862 um2
