@@ -344,7 +344,7 @@ Floorplan
 
 The block is a strip between the SerDes row (south) and the pattern block (north). Sizes below come from the first synthesis at full size and the placed layouts of both levels.
 
-A lane synthesizes to 22,835 cells (5,861 registers) and 6,282 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 53% utilization and 1.2:1 its core is 123.8 x 103.1 um, and with a 1.08 um margin the lane is 125.9 x 105.3 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
+A lane synthesizes to 23,473 cells (5,984 registers) and 6,372 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 53% utilization and 1.2:1 its core is 124.6 x 103.7 um, and with a 1.08 um margin the lane is 126.8 x 105.8 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +352,7 @@ A lane synthesizes to 22,835 cells (5,861 registers) and 6,282 um2 with its four
    * - region
      - size
    * - lanes, eight in one row
-     - 125.9 x 105.3 um each
+     - 126.8 x 105.8 um each
    * - channels between lanes and at the east and west edges
      - 10.2 um (10.4 um at the west edge)
    * - north channel (the top's own logic, clamps, counters, register arrays)
@@ -360,9 +360,9 @@ A lane synthesizes to 22,835 cells (5,861 registers) and 6,282 um2 with its four
    * - south channel (gearbox input buffers)
      - 5.1 um
    * - die
-     - 1,099.0 x 122.3 um, 9.0 to 1
+     - 1,105.9 x 122.9 um, 9.0 to 1
 
-The width is 8 x 125.9 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,764 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
+The width is 8 x 126.8 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,812 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
 
 The outline is bounded by two goals on ``die_area_um2``, set at the RTL freeze. The frozen lane holds 6,865 um2 of cells and SRAMs after the scan swap, which at 53% utilization and 1.2:1 with the 1.08 um core margin is 127.1 x 105.8 um. With 2% more for row and track rounding a lane may take at most 13,720 um2 (128.3 x 106.9 um at 1.2:1). Eight such lanes in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 148,500 um2. The floorplan check still holds the lane to 53% +- 2 utilization, so the lane's outline follows its cell area and the goal catches a lane that grows by more than the rounding allowance.
 
