@@ -29,7 +29,7 @@ views-lane:
 	$(MAKE) --no-print-directory final-lane lane-views LANE_VIEW_SOURCE=route
 	rm -rf $(LANE_HANDOFF)
 	@mkdir -p $(LANE_HANDOFF)
-	cp $(TOP_LANE_VIEWS) $(LANE_HANDOFF)/
+	cp $(filter-out %.insertion,$(TOP_LANE_VIEWS)) $(LANE_HANDOFF)/
 	@$(call view_netlists,upl_lane,$(LANE_HANDOFF))
 	$(call view_spef,$(LANE_BUILD)/final.spef,$(LANE_HANDOFF)/upl_lane)
 	cp $(LANE_BUILD)/final.def $(LANE_HANDOFF)/upl_lane.def
