@@ -104,7 +104,8 @@ ir-maps-bad:
 	@rm -rf $(IR_BAD)
 	@for case in empty cut_line cut_rows; do mkdir -p $(IR_BAD)/$$case; cp $(IR_DIR_LANE)/VDDL.log $(IR_BAD)/$$case/; done
 	@: > $(IR_BAD)/empty/VDDL.voltage.csv
-	@head -c 100000 $(IR_DIR_LANE)/VDDL.voltage.csv > $(IR_BAD)/cut_line/VDDL.voltage.csv
+	@{ head -n 1000 $(IR_DIR_LANE)/VDDL.voltage.csv; sed -n 1001p $(IR_DIR_LANE)/VDDL.voltage.csv | head -c 8; } \
+	  > $(IR_BAD)/cut_line/VDDL.voltage.csv
 	@head -n 1000 $(IR_DIR_LANE)/VDDL.voltage.csv > $(IR_BAD)/cut_rows/VDDL.voltage.csv
 	@for case in empty cut_line cut_rows; do \
 	  ! $(call ir_maps,upl_lane,u_sram\.u_ram$$,$(IR_BAD)/$$case,$(IR_BAD)/$$case/maps) > $(IR_BAD)/$$case.txt || exit 1; \
