@@ -9,6 +9,7 @@ module tracker_last_step (
   input logic [63:0]      in_data_in,
   input logic [6:0]       cfg_tolerance_in,
   input logic             slip_in,
+  input logic             verify_in,
   input logic             test_en_in,
   input logic [3:0]       trk_gnt_in,
   input logic [3:0]       rd_valid_in,
@@ -34,6 +35,7 @@ module tracker_last_step (
   logic [63:0]      in_data;
   logic [6:0]       cfg_tolerance;
   logic             slip;
+  logic             verify;
   logic             test_en;
   logic [3:0]       trk_gnt;
   logic [3:0]       rd_valid;
@@ -50,6 +52,7 @@ module tracker_last_step (
     in_data       <= in_data_in;
     cfg_tolerance <= cfg_tolerance_in;
     slip          <= slip_in;
+    verify        <= verify_in;
     test_en       <= test_en_in;
     trk_gnt       <= trk_gnt_in;
     rd_valid      <= rd_valid_in;
@@ -82,6 +85,7 @@ module tracker_last_step (
     .in_data       (in_data),
     .cfg_tolerance (cfg_tolerance),
     .slip          (slip),
+    .verify        (verify),
     .test_en       (test_en),
     .trk_req       (gold_trk_req),
     .trk_row       (gold_trk_row),
@@ -106,6 +110,7 @@ module tracker_last_step (
     .in_data       (in_data),
     .cfg_tolerance (cfg_tolerance),
     .slip          (slip),
+    .verify        (verify),
     .test_en       (test_en),
     .trk_req       (mutant_trk_req),
     .trk_row       (mutant_trk_row),
@@ -147,6 +152,7 @@ module tracker_last_step (
   assign control_equal = `SAME(state) && `SAME(confirm) && `SAME(epoch) && `SAME(align)
                       && `SAME(align_target) && `SAME(fill_count) && `SAME(live_phase)
                       && `SAME(block) && `SAME(u_block_gate.u_icg.enable_latch)
+                      && `SAME(block_tolerance) && `SAME(u_tolerance_gate.u_icg.enable_latch)
                       && `SAME(sequence_run) && `SAME(sequence_kind) && `SAME(sequence_phase)
                       && `SAME(sequence_step) && `SAME(sequence_index);
 
