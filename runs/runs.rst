@@ -519,3 +519,15 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - die 135,862 um2
+   * - ``make_signoff_12``
+     - lane ``4258cf66235c``, top ``01bb2ea24e02``
+     - ``make release`` from a clean checkout of ``5aaa8b5`` (release 2.2's first candidate): SIGNOFF
+       PASS in release mode at the lane and the top on the same layouts; 40 of 53 steps passed, the
+       hand-off views (insertion tables in the hand-off), the bump map (off the wider die's grid), one
+       bad input of ``ir-maps-bad`` and the tracker's survivor proof failed, so 2.2 was not signed off
+     - +63.5 lane, +32.5 top (sign-off)
+     - 0
+     - +16.1 lane, +10.2 top (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,420 um2 outline, die 135,862 um2
