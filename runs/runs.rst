@@ -531,3 +531,14 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,420 um2 outline, die 135,862 um2
+   * - ``make_signoff_13``
+     - lane ``4258cf66235c``, top ``01bb2ea24e02``
+     - ``make release`` from a clean checkout of ``29efb55``, release 2.2: SIGNOFF PASS in release mode
+       at the lane and the top on the same layouts byte for byte, and all 53 steps passed, so release
+       2.2 is signed off
+     - +63.5 lane, +32.5 top (sign-off), +52.5 flat
+     - 0
+     - +16.1 lane, +10.2 top (sign-off, FF), +11.5 flat
+     - 0
+     - 0
+     - lane 13,420 um2 outline, die 135,862 um2
