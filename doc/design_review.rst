@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. The plan of release 2.0, the respin that writes 1.1 into the RTL and adds spare cells and margin, was reviewed before work began (P1 to P5). A review of 2.0 worked the same cases and more through its RTL with benches of its own: ``hclk`` or ``clk_core`` starting late, pulses of one to three cycles that one clock domain misses, both resets in either order, a reset in each step of the power sequences, and the way out of test mode (J1 to J6). The plan of release 2.1, which lays the top out again for IR-drop margin and register skew, was reviewed against the 2.0 records before work began (Q1 to Q5). Release 2.2 mends four faults found by tests at the ports of the 2.1 design (U1 to U4). Two of the mends change the plan's slip rule and the tracker's block placement, and the changed plan was reviewed before its RTL, working slips, random and pattern-bound errors and block sequences over periods from 2 to 32,768 (S1 to S6). Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
+The plan was reviewed against the requirements before design work began. Each finding below was shown with a failing case, and the plan was changed as stated. A second set of cases (C1 to C3) came from a later reading of the plan and the requirements, F1 and F2 from checks on the finished layouts, and F3 to F8 from a reading of the signed-off design and the runs that followed it. H1 and H2 came from reading the hand-off views and the supplies as integration reads them. A review of the clock-gating change (Specification, Clock gating and Lane clocks) worked the power-up, power-down, reset, settings and scan cases through the RTL and found G1. A review of release 1.1, which holds the lane clock gates off while ``rst_core_n`` is low, worked power-on from unknown and random states with ``clk_core`` starting high or low, ``rst_core_n`` falling and rising in each phase of ``clk_core`` with the lanes running and stopped, pulses of the minimum length and shorter, ``hresetn`` alone, the power-down and power-up sequences, and scan through the patched RTL, and found G2 to G4. The plan of release 2.0, the respin that writes 1.1 into the RTL and adds spare cells and margin, was reviewed before work began (P1 to P5). A review of 2.0 worked the same cases and more through its RTL with benches of its own: ``hclk`` or ``clk_core`` starting late, pulses of one to three cycles that one clock domain misses, both resets in either order, a reset in each step of the power sequences, and the way out of test mode (J1 to J6). The plan of release 2.1, which lays the top out again for IR-drop margin and register skew, was reviewed against the 2.0 records before work began (Q1 to Q5). Release 2.2 mends four faults found by tests at the ports of the 2.1 design (U1 to U4). Two of the mends change the plan's slip rule and the tracker's block placement, and the changed plan was reviewed before its RTL, working slips, random and pattern-bound errors and block sequences over periods from 2 to 32,768 (S1 to S6). Release 2.3 mends two faults found by tests at the ports of the 2.2 design (V1 and V2), both in the tracking and slip rules, and the changed plan was reviewed before its RTL, working ties, slips, random errors and distorted square waves through the new rules (W1 to W5). Tests named here are runs of the top-level bench (``tb/upl_top_tb.sv``, selected by ``+test=NAME``) or of the lane bench (``tb/upl_lane_tb.sv``), unless a flow run is named.
 
 .. list-table::
    :header-rows: 1
@@ -270,13 +270,13 @@ The plan was reviewed against the requirements before design work began. Each fi
    * - S1
      - Review of the 2.2 plan: a recurrence that declared a slip at once would also fire on an error bound to one place in the pattern. P = 32,768 with one bit wrong at word 100 of every period declares a slip every 4,196 words and takes the same phase over again, so the lock drops about 115,000 times a second. A square wave of 1,024 ones and 1,024 zeros whose falling edge comes one bit late after the capture makes two phases equally good.
      - high
-     - A recurrence starts a search with the lock held, and only a confirmed phase other than the checker's is a slip, so an error bound to one place changes nothing. The late edge of a slow square wave remains: the lane can change between the two phases every 9 periods, counting the same errors at either. Telling them apart needs the error count of both phases over a whole period, a second comparison at full rate that the banks cannot serve beside the checker. The specification states it.
+     - A recurrence starts a search with the lock held, and only a confirmed phase other than the checker's is a slip, so an error bound to one place changes nothing. The late edge of a slow square wave was left open in 2.2 and is mended in 2.3 (V2).
      - model ``test_error_at_one_place_declares_no_slip``
    * - S2
      - Review of the 2.2 plan: a pattern in which every 1,024-bit stretch occurs twice ties in every round and never locks, for example words A repeated 20 times, B, A repeated 21 times, B (P = 2,752).
      - medium
-     - None, because it is the limit of a block of 16 words. The specification (Tracking) states it.
-     - none
+     - None in 2.2. Mended in 2.3 by the tie walk (V1).
+     - lane ``ties``; model ``test_repeated_stretch_pattern_locks``
    * - S3
      - Review of the 2.2 plan: at a bit error ratio of 10^-2 most of the 9 words of a watch carry a random error, so a slip of a slow pattern is seen after several hundred periods on average, and after seconds at 2 x 10^-2.
      - medium
@@ -297,3 +297,38 @@ The plan was reviewed against the requirements before design work began. Each fi
      - low
      - The next block starts at the first word whose phase lies in a 64-bit window, 897 to 960 bits on, which a word reaches within P / 64 + 1 words. The bound is P / 897 + 3 rounds.
      - model ``test_blocks_hold_every_bit_boundary``
+   * - V1
+     - Tests of 2.2: a pattern of a word A 20 times, a word B, A 21 times and B (P = 2,752) never locks. Every stretch of 16 words occurs at two phases, so every round ties, and the block placement of 2.2 moves the blocks through the pattern without any block telling the two places apart.
+     - high
+     - A tie is resolved over a whole period rather than started again (Specification, Tracking). The tracker keeps one tied candidate as its hypothesis, named by an offset that is constant along the stream. A hypothesis that is tied in W rounds in a row, whose blocks cover more than P bits, is accepted. One that is not tied moves on to the next tied offset in increasing order. On an error-free link the true phase is tied in every round, so the walk reaches it and accepts it within (m + 1) W rounds of the first tie.
+     - lane ``ties``; model ``test_repeated_stretch_pattern_locks``
+   * - V2
+     - Tests of 2.2: a square wave of 1,024 ones and 1,024 zeros whose falling edge comes one bit late after the capture loses its lock in one of four runs. The recurrence watch starts a search, a block that holds the late edge and not the other one fits the phase one bit on and rejects the learned phase, and a confirmed phase other than the checker's is taken over as a slip, although it has as many wrong bits a period.
+     - medium
+     - A search started by recurring errors that confirms another phase weighs the two phases over exactly one pattern period and hands the new one over only if it has fewer wrong bits (Specification, Lock and slip).
+     - lane ``late_edge``; model ``test_late_edge_keeps_lock``
+   * - W1
+     - Review of the 2.3 plan: weighing on blocks placed as in a round, 897 to 960 bits apart, counts the bits where the blocks overlap twice. With the late edge in an overlap and the other edge outside one, the phase one bit on reads better and the slip of V2 remains.
+     - high
+     - The weighing counts exactly P consecutive pattern bits. Each block starts at the live word that holds the next bit to count and masks the bits before it, and the last block masks the bits after the P-th.
+     - model ``test_weighing_counts_each_bit_once``; lane ``late_edge``
+   * - W2
+     - Review of the 2.3 plan: a walk that accepts a tied candidate at once would accept a phase next to the true one of a slow square wave at TOLERANCE 2 whenever a block lies inside a run. A walk that weighs each tied pair over a period costs up to a thousand weighings for a square wave with runs of 2,048 bits.
+     - high
+     - A hypothesis is accepted only after W tied rounds in a row, and a tied candidate matches its block exactly on an error-free link, so a neighbouring phase fails at the first block that holds an edge. Rounds, their block placement and the accept rule of a round that does not tie are those of 2.2, so a pattern that locked in 2.2 locks in the same rounds.
+     - lane ``square``, ``preamble``
+   * - W3
+     - Review of the 2.3 plan: with bit errors the true phase can drop out of a tied set, because an error word raises its total while another phase matches exactly. The walk can then move past the true offset.
+     - low
+     - None in the rule. The walk wraps round at P and reaches the true offset on its next lap. The bound of (m + 1) W rounds is stated for an error-free link.
+     - none
+   * - W4
+     - Review of the 2.3 plan: with random errors on top of a late edge, both phases see the same live bits, and they differ only at the two edges. An error on the bit of the edge that the learned phase gets right tips the weighing, so at a bit error ratio b about one weighing in 1 / b hands the phase one bit on over, compared with every 9 periods before.
+     - low
+     - None, because in that period the phase handed over did have fewer wrong bits. The rule compares the counts of one period.
+     - none
+   * - W5
+     - Review of the 2.3 plan: the weighing delays the hand-over of a slip that the recurrence watch finds by up to P / 961 + 2 blocks, about 20,000 cycles at P = 32,768. A slip declared by the first rule is not weighed.
+     - low
+     - None. The relock times of the slips in the lane bench stay inside the bench's bounds.
+     - lane ``square``

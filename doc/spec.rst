@@ -54,10 +54,19 @@ The tracker finds the phase of the live stream in the pattern, first when CHECK 
 1. The tracker stores a block of B = 16 consecutive valid live words. Word i of the block lies at phase c + 64 i mod P if word 0 lies at c.
 2. It scans every candidate phase c from 0 to P - 1, 16 candidates per step, against word 0. Each step reads a window of two buffer words, which it may fetch in different cycles.
 3. For each candidate that matches word 0, it tests words 1 to 15 at their phases. A candidate that matches all 16 words fits the block.
-4. At the end of a round the tracker accepts the fitting candidate with the lowest total of differing bits over the block, if no other fitting candidate has the same total. With no fitting candidate, or a tie for the lowest total, it takes a new block, placed as below, and starts again. At TOLERANCE 0 this is the rule of exactly one fitting candidate.
+4. At the end of a round the tracker accepts the fitting candidate with the lowest total of differing bits over the block, if no other fitting candidate has the same total. At TOLERANCE 0 this is the rule of exactly one fitting candidate. A tie for the lowest total goes to the tie walk (below), which may accept one of the tied candidates. Otherwise, and with no fitting candidate, the tracker takes a new block, placed as below, and starts again.
 5. An accepted phase is confirmed on a second block of 16 live words taken after the round, at the phases predicted from the first. If all 16 match, the phase is handed to the checker. Else the tracker starts again with a new block from the next valid live word.
 
-A block of 16 words covers 1,024 bits, so it spans the whole pattern for P up to 1,024, and a pattern that repeats a 64-bit stretch, or whose words all repeat (a slow square wave), has exactly one phase with the lowest total on an error-free link. For longer patterns a block can fit more than one phase with the same total if a stretch of over 1,024 bits repeats, as it does inside a long run of one word. After a round that accepts nothing, the tracker therefore waits for the first valid live word whose phase lies 897 to 960 bits after that of the previous block's first word, modulo P, and starts the next block there. Successive blocks overlap by at least 64 bits, so a change between any two neighbouring bits of the pattern lies inside one of the blocks of P / 897 + 3 consecutive rounds. The wait is at most P / 64 + 1 words, so an error word in the first block after a slip costs one failed round and up to P / 64 + 1 words. A pattern in which every stretch of 1,024 bits occurs twice cannot lock.
+A block of 16 words covers 1,024 bits, so it spans the whole pattern for P up to 1,024, and a pattern that repeats a 64-bit stretch, or whose words all repeat (a slow square wave), has exactly one phase with the lowest total on an error-free link. For longer patterns a block can fit more than one phase with the same total if a stretch of over 1,024 bits repeats, as it does inside a long run of one word. After a round that accepts nothing, the tracker therefore waits for the first valid live word whose phase lies 897 to 960 bits after that of the previous block's first word, modulo P, and starts the next block there. Successive blocks overlap by at least 64 bits, so a change between any two neighbouring bits of the pattern lies inside one of the blocks of P / 897 + 3 consecutive rounds. The wait is at most P / 64 + 1 words, so an error word in the first block after a slip costs one failed round and up to P / 64 + 1 words.
+
+A pattern in which a stretch of 1,024 bits occurs at more than one place ties in the rounds whose blocks lie in that stretch, and in a pattern such as a word A repeated 20 times, a word B, A repeated 21 times and B again (P = 2,752) every round ties. The tie walk resolves such ties over a whole period. The tracker holds one tied candidate as its hypothesis, named by its offset, the difference between its phase and the phase of the same live word under a reference hypothesis that the tracker steps along with the live stream. The offset is the same for every live word, so it names one phase of the stream across rounds. At the first tie of a search the reference is the phase of that round's first word, and the hypothesis is the first tied candidate in scan order. At each later tie:
+
+- if the hypothesis is among the tied candidates, it has survived one more round, and after W = floor(P / 1,024) + floor(P / 8,192) + floor(P / 16,384) + 3 survived rounds in a row it is accepted as if the round had accepted it;
+- otherwise the hypothesis moves to the tied candidate whose offset comes next after the old one's in increasing order, wrapping round at P, and that round is its first survived round.
+
+A round with no fitting candidate restarts the count of survived rounds with the same hypothesis. A round that accepts, a slip and the start of a search end the walk.
+
+On an error-free link the true phase has a total of 0 in every block, so every tied candidate matches its block exactly and the true phase is tied in every round. The hypothesis moves forward in offset order and the true offset is tied in every round, so the walk reaches the true phase before it could pass it. W rounds in a row take blocks that overlap and cover at least 1,024 + 897 (W - 1) consecutive bits, more than P, and a candidate that matches them all exactly is the true phase, because P is the least period. Every other hypothesis therefore fails within W rounds, and the lane accepts the true phase within (m + 1) W rounds of the first tie, where m is the number of other phases at which some stretch of 1,024 bits of the pattern also occurs. For the pattern above W is 5 and the lane locks within about 10,000 cycles of CHECK.
 
 A TOLERANCE above 0 lets a phase next to the true one fit a block when the pattern changes slowly, as a square wave does. The lowest total still singles out the true phase, because only it matches every word exactly on an error-free link.
 
@@ -70,9 +79,11 @@ Lock and slip
 
 The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checked words with no error. A slip is declared when SLIP_WORDS consecutive checked words each carry more than SLIP_BITS errors. The lock is then cleared and the tracker searches again while the checker keeps counting at the old phase. After the new phase is taken over, the lock rises again after LOCK_WORDS error-free words. After a slip the lock stays cleared and no further slip is declared until the first word checked at the newly taken-over phase, and LOCK_WORDS counts from that word. The block that the tracker takes after a slip holds only words that arrived after it. A LOCK_WORDS or SLIP_WORDS of 0 is read as 1. Only a slip, STOP, LEARN or a reset clears the lock, so ``res_lock`` is 0 outside CHECK. It changes in the cycle after the result of the word that sets or clears it, or after the hand-over that declares a slip (below). ``res_err`` is 0 in a cycle without ``res_valid``.
 
-A slip of a pattern of long runs puts its errors into isolated words, or leaves only a few bits wrong in a word, so the rule above may never see it. Such errors recur, because a wrong phase gives the same error bits every time the phase comes round, so the checker also watches for errors that recur. It keeps the error bits of one checked word and compares them with the word checked Q = P / gcd(P, 64) words later, which is at the same phase. A difference ends the watch, and the next error word, that word included, starts a new one. A watch also ends at a slip and at the first word checked at a newly taken-over phase. When the bits have recurred unchanged in 8 successive periods, the tracker searches again while the lock and the count go on. If it confirms a phase other than the checker's, the checker takes that phase over, and the slip is declared at the hand-over with the lock cleared as above. If it confirms the checker's own phase, as it does for an error that belongs to one place in the pattern, nothing changes.
+A slip of a pattern of long runs puts its errors into isolated words, or leaves only a few bits wrong in a word, so the rule above may never see it. Such errors recur, because a wrong phase gives the same error bits every time the phase comes round, so the checker also watches for errors that recur. It keeps the error bits of one checked word and compares them with the word checked Q = P / gcd(P, 64) words later, which is at the same phase. A difference ends the watch, and the next error word, that word included, starts a new one. A watch also ends at a slip and at the first word checked at a newly taken-over phase. When the bits have recurred unchanged in 8 successive periods, the tracker searches again while the lock and the count go on. If it confirms the checker's own phase, as it does for an error that belongs to one place in the pattern, the search ends and nothing changes. If it confirms another phase, it weighs the two phases over one whole pattern period (below) and hands the new phase over only if it has fewer wrong bits than the checker's. The checker then takes that phase over, and the slip is declared at the hand-over with the lock cleared as above. Otherwise the search ends and nothing changes, as for a distortion that moves one edge of a slow square wave by a bit, which leaves the phase next to the learned one exactly as good.
 
-A 64-bit error word with k wrong bits recurs in a random word at a bit error ratio b with probability b^k (1 - b)^(64 - k), at most 0.0058 (k = 1, b = 1/64). Random errors therefore start a search less than once in 10^17 watches, and even then the search confirms the checker's phase. At b = 10^-3 a slip is seen after about 13 periods on average. At 10^-2 that grows to several hundred periods, because most of the 9 words carry a random error as well, while a slip that leaves more than SLIP_BITS errors in SLIP_WORDS consecutive words is still declared at once. A distortion that moves one edge of a slow square wave by a bit after the capture makes the neighbouring phase as good as the learned one, and the lane can then change between the two after every 9 periods, counting the same errors at either.
+The weighing counts, for both phases, the differing bits of the same live bits, and those bits take exactly P consecutive bits of the pattern at the new phase, so each bit of the pattern is counted once under each phase. It uses blocks of 16 live words, taken as in a round. The first block starts with the next valid live word. Each later block starts with the first valid live word that holds the pattern bit after the last one counted, from that bit on, which comes within P / 64 + 1 words, and the last block stops at the P-th bit. A block counts 961 to 1,024 bits, so the weighing takes at most P / 961 + 2 blocks, about 20,000 cycles at P = 32,768. A slip, STOP or a reset during the weighing ends it without a hand-over.
+
+A 64-bit error word with k wrong bits recurs in a random word at a bit error ratio b with probability b^k (1 - b)^(64 - k), at most 0.0058 (k = 1, b = 1/64). Random errors therefore start a search less than once in 10^17 watches, and even then the search confirms the checker's phase. At b = 10^-3 a slip is seen after about 13 periods on average. At 10^-2 that grows to several hundred periods, because most of the 9 words carry a random error as well, while a slip that leaves more than SLIP_BITS errors in SLIP_WORDS consecutive words is still declared at once.
 
 Bank scheduler and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
