@@ -26,7 +26,7 @@ The search takes the settings LAG_MIN, LAG_MAX and THRESHOLD at its start, with 
 
 The pattern is bits 0 to P - 1 of the buffer. M(P) above 0 means that the capture holds bit errors, which would be learned into the pattern, so a CHECK command on such a pattern is refused with PATTERN_ERRORS and the stream must be captured again.
 
-Note that P is a multiple of the stream's true period if LAG_MIN is above the true period. Such a pattern cannot lock, because every live word then fits several phases (see Tracking).
+Note that P is a multiple of the stream's true period if LAG_MIN is above the true period. Every round of such a pattern ties, because every block fits several phases that give the same expected bits, and the tie walk accepts one of them after W rounds (see Tracking).
 
 Search engine
 ~~~~~~~~~~~~~
@@ -66,7 +66,7 @@ A pattern in which a stretch of 1,024 bits occurs at more than one place ties in
 
 A round with no fitting candidate restarts the count of survived rounds with the same hypothesis. A round that accepts, a slip and the start of a search end the walk.
 
-On an error-free link the true phase has a total of 0 in every block, so every tied candidate matches its block exactly and the true phase is tied in every round. The hypothesis moves forward in offset order and the true offset is tied in every round, so the walk reaches the true phase before it could pass it. W rounds in a row take blocks that overlap and cover at least 1,024 + 897 (W - 1) consecutive bits, more than P, and a candidate that matches them all exactly is the true phase, because P is the least period. Every other hypothesis therefore fails within W rounds, and the lane accepts the true phase within (m + 1) W rounds of the first tie, where m is the number of other phases at which some stretch of 1,024 bits of the pattern also occurs. For the pattern above W is 5 and the lane locks within about 10,000 cycles of CHECK.
+On an error-free link the true phase has a total of 0 in every block, so every tied candidate matches its block exactly and the true phase is tied in every round. The hypothesis moves forward in offset order and the true offset is tied in every round, so the walk reaches the true phase before it could pass it. W rounds in a row take blocks that overlap and cover at least 1,024 + 897 (W - 1) consecutive bits, more than P, and a candidate that matches them all exactly is the true phase, because P is the least period. Every other hypothesis therefore fails within W rounds, and the lane accepts the true phase within (m + 1) W rounds of the first tie, where m is the number of other phases at which some stretch of 1,024 bits of the pattern also occurs. For the pattern above W is 5 and m is 20, so the bound is 105 rounds, and the reference model locks in 5 to 9 rounds from each start phase.
 
 A TOLERANCE above 0 lets a phase next to the true one fit a block when the pattern changes slowly, as a square wave does. The lowest total still singles out the true phase, because only it matches every word exactly on an error-free link.
 
@@ -81,7 +81,7 @@ The lane counts as locked (``res_lock`` = 1) after LOCK_WORDS consecutive checke
 
 A slip of a pattern of long runs puts its errors into isolated words, or leaves only a few bits wrong in a word, so the rule above may never see it. Such errors recur, because a wrong phase gives the same error bits every time the phase comes round, so the checker also watches for errors that recur. It keeps the error bits of one checked word and compares them with the word checked Q = P / gcd(P, 64) words later, which is at the same phase. A difference ends the watch, and the next error word, that word included, starts a new one. A watch also ends at a slip and at the first word checked at a newly taken-over phase. When the bits have recurred unchanged in 8 successive periods, the tracker searches again while the lock and the count go on. If it confirms the checker's own phase, as it does for an error that belongs to one place in the pattern, the search ends and nothing changes. If it confirms another phase, it weighs the two phases over one whole pattern period (below) and hands the new phase over only if it has fewer wrong bits than the checker's. The checker then takes that phase over, and the slip is declared at the hand-over with the lock cleared as above. Otherwise the search ends and nothing changes, as for a distortion that moves one edge of a slow square wave by a bit, which leaves the phase next to the learned one exactly as good.
 
-The weighing counts, for both phases, the differing bits of the same live bits, and those bits take exactly P consecutive bits of the pattern at the new phase, so each bit of the pattern is counted once under each phase. It uses blocks of 16 live words, taken as in a round. The first block starts with the next valid live word. Each later block starts with the first valid live word that holds the pattern bit after the last one counted, from that bit on, which comes within P / 64 + 1 words, and the last block stops at the P-th bit. A block counts 961 to 1,024 bits, so the weighing takes at most P / 961 + 2 blocks, about 20,000 cycles at P = 32,768. A slip, STOP or a reset during the weighing ends it without a hand-over.
+The weighing counts, for both phases, the differing bits of the same live bits, and those bits take exactly P consecutive bits of the pattern at the new phase, so each bit of the pattern is counted once under each phase. Each of its blocks is 16 consecutive valid live words. The first block starts with the next valid live word. Each later block starts with the first valid live word that holds the pattern bit after the last one counted, from that bit on, which comes within P / 64 + 1 words, and the last block stops at the P-th bit. A block counts 961 to 1,024 bits, so the weighing takes at most P / 961 + 2 blocks. Each block waits up to P / 64 + 1 words for its first word, and the weighing takes about 20,000 cycles at P = 32,768. A slip, STOP or a reset during the weighing ends it without a hand-over.
 
 A 64-bit error word with k wrong bits recurs in a random word at a bit error ratio b with probability b^k (1 - b)^(64 - k), at most 0.0058 (k = 1, b = 1/64). Random errors therefore start a search less than once in 10^17 watches, and even then the search confirms the checker's phase. At b = 10^-3 a slip is seen after about 13 periods on average. At 10^-2 that grows to several hundred periods, because most of the 9 words carry a random error as well, while a slip that leaves more than SLIP_BITS errors in SLIP_WORDS consecutive words is still declared at once.
 

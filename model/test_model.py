@@ -220,6 +220,85 @@ def test_tracker_retries_after_several_fits():
     assert handed == (64 * first) % period
 
 
+def two_word_pattern(seed):
+    """A 20 times, B, A 21 times, B, with A and B at least 16 bits apart."""
+    rng = random.Random(seed)
+    first, second = 0, 0
+    while (first ^ second).bit_count() < 16:
+        first, second = rng.getrandbits(64), rng.getrandbits(64)
+    return model.words_to_bits([first] * 20 + [second] + [first] * 21 + [second])
+
+
+def other_phases(pattern, period, span=model.BLOCK_WORDS * model.WORD_BITS):
+    """m: shifts d other than 0 at which some stretch of `span` bits occurs again."""
+    mask = model.low_mask(period)
+    doubled = pattern | (pattern << period)
+    count = 0
+    for shift in range(1, period):
+        same = ~(pattern ^ (doubled >> shift)) & mask
+        run = same | (same << period)
+        length = 1
+        while length < span:
+            step = min(length, span - length)
+            run &= run >> step
+            length += step
+        count += run != 0
+    return count
+
+
+@pytest.mark.parametrize("tolerance", [0, 2])
+@pytest.mark.parametrize("phase", [0, random.Random(13).randrange(2752)])
+def test_tie_walk_locks_two_word_pattern(tolerance, phase):
+    # every block of this pattern fits at least two phases
+    period = 2752
+    pattern = two_word_pattern(12)
+    lane = model.Lane(model.Settings(lag_min=period - 4, lag_max=period + 4, tolerance=tolerance))
+    lane.step(learn=True)
+    run_lane(lane, model.stream_words(pattern, period, 0, model.BUFFER_WORDS))
+    while lane.state == model.SEARCH:
+        lane.step()
+    assert lane.period == period
+    lane.step(check=True)
+
+    words = model.stream_words(pattern, period, phase, 10000)
+    results = run_lane(lane, words)
+    checked = [result for result in results if result.valid]
+    assert checked and all(result.err_bits == 0 for result in checked)
+    assert any(result.lock for result in results)
+    assert lane.checker_phase == (phase + model.WORD_BITS * len(words)) % period
+
+    walk = model.walk_rounds(period)
+    assert walk == 5
+    assert lane.tracker.rounds <= (other_phases(pattern, period) + 1) * walk
+
+
+def test_tie_walk_steps_up_to_true_offset():
+    # the search starts at word 23, so the first tied candidate lies above the true offset
+    period = 2752
+    pattern = two_word_pattern(12)
+    buffer = model.repeat_bits(pattern, period, model.BUFFER_BITS)
+    phase = 5
+    words = model.stream_words(pattern, period, phase, 3000)
+    tracker = model.Tracker(buffer, period, 0)
+    for word in words[:23]:
+        tracker.push(word)
+    tracker.restart()
+    hypotheses = []
+    for word in words[23:]:
+        handover = tracker.push(word)
+        if tracker.hypothesis is not None and tracker.hypothesis not in hypotheses[-1:]:
+            hypotheses.append(tracker.hypothesis)
+        if handover is not None:
+            break
+
+    first, handed = handover
+    assert handed == (phase + 64 * first) % period
+    steps = [(hypothesis - hypotheses[0]) % period for hypothesis in hypotheses]
+    assert len(steps) > 2 and steps == sorted(set(steps))
+    assert hypotheses[-1] == phase and hypotheses[0] > phase
+    assert tracker.rounds <= len(hypotheses) * model.walk_rounds(period)
+
+
 # lock and slip
 
 def bits(count, offset=0):
@@ -425,9 +504,9 @@ def test_lane_relocks_after_slip_and_counts_every_word():
     assert results[-1].lock
 
 
-def square_lane(period):
+def square_lane(period, tolerance=0, round_words=None):
     pattern = sum(1 << index for index in range(period // 2))
-    lane = model.Lane(model.Settings(lag_min=period - 4, lag_max=period + 4))
+    lane = model.Lane(model.Settings(lag_min=period - 4, lag_max=period + 4, tolerance=tolerance), round_words)
     lane.step(learn=True)
     run_lane(lane, model.stream_words(pattern, period, 0, model.BUFFER_WORDS))
     while lane.state == model.SEARCH:
@@ -459,6 +538,109 @@ def test_slip_of_slow_square_wave_relocks(period, slip_bits):
     fell = next(index for index in range(1000, 6000) if not results[index].lock)
     assert all(result.err_bits == 0 for result in results[fell + 100:])
     assert results[-1].lock
+
+
+def run_weighed(lane, words):
+    """Results of the words, and each weighing with the index of the word that ended it."""
+    results, weighings = [], []
+    for index, word in enumerate(words):
+        weighing = lane.weighing
+        results.append(lane.step(True, word))
+        if weighing is not None and lane.weighing is not weighing:
+            weighings.append((weighing, index))
+    return results, weighings
+
+
+@pytest.mark.parametrize("period, slip_bits", [(512, 3), (2048, -1), (2048, 1)])
+def test_recurring_slip_is_weighed_before_hand_over(period, slip_bits):
+    lane, pattern = square_lane(period)
+    phase = (model.BUFFER_WORDS * 64) % period
+    assert check_stream(lane, pattern, period, phase, 1000)[-1].lock
+    phase = (phase + 1000 * 64 + slip_bits) % period
+    results, weighings = run_weighed(lane, model.stream_words(pattern, period, phase, 3000))
+
+    assert len(weighings) == 1
+    weighing, end = weighings[0]
+    assert (weighing.counted, weighing.new_errors, weighing.old_errors) == (period, 0, 2 * abs(slip_bits))
+    assert all(result.lock for result in results[:end]) and not results[end].lock
+    assert all(result.err_bits == 0 for result in results[end + model.PREFETCH_WORDS + 1:])
+    assert results[-1].lock
+
+
+@pytest.mark.parametrize("tolerance, round_words", [(0, 100), (2, None)])
+@pytest.mark.parametrize("phase", [0, 1, 700, 2047])
+def test_moved_edge_keeps_learned_phase(tolerance, round_words, phase):
+    # with 1,025 ones the learned phase and the one after it each have one wrong bit a period
+    period = 2048
+    lane, pattern = square_lane(period, tolerance, round_words)
+    assert check_stream(lane, pattern, period, phase, 600)[-1].lock
+    phase = (phase + 600 * 64) % period
+    periods, words = 100, period // 64
+    stream = model.stream_words(model.low_mask(period // 2 + 1), period, phase, periods * words)
+    results, weighings = run_weighed(lane, stream)
+
+    assert all(result.lock for result in results)
+    counts = [sum(result.err_bits for result in results[index:index + words]) for index in range(0, len(results), words)]
+    assert counts == [1] * periods
+    assert lane.checker_phase == (phase + 64 * len(stream)) % period
+    assert weighings and all(weighing.new_errors == weighing.old_errors == 1 for weighing, _ in weighings)
+
+
+def test_slip_during_weighing_ends_it():
+    period = 2048
+    lane, pattern = square_lane(period)
+    assert check_stream(lane, pattern, period, 0, 1000)[-1].lock
+    phase = (1000 * 64 + 1) % period
+    for _ in range(3000):
+        lane.step(True, model.stream_words(pattern, period, phase, 1)[0])
+        phase = model.next_phase(phase, period)
+        if lane.weighing is not None and lane.weighing.index == 4:
+            break
+    weighing = lane.weighing
+    assert weighing is not None
+
+    # half a period on inverts every word
+    phase = (phase + period // 2) % period
+    results = check_stream(lane, pattern, period, phase, 2000)
+    assert weighing.counted < period and lane.weighing is None
+    fell = lane.settings.slip_words - 1
+    assert all(result.lock for result in results[:fell]) and not results[fell].lock
+    assert all(result.err_bits == 0 for result in results[-1000:])
+    assert results[-1].lock
+
+
+@pytest.mark.parametrize("period", [3, 20, 64, 100, 1000, 1023, 1025, 2752, 4099, 32767])
+@pytest.mark.parametrize("compare_words", [0, 16, 173])
+def test_weighing_counts_one_period(period, compare_words):
+    rng = random.Random(period * 1000 + compare_words)
+    _, buffer = random_stream(period, period)
+    start, old = rng.randrange(period), rng.randrange(period)
+    weighing = model.Weighing(buffer, period, start, compare_words)
+    words, counts = [], None
+    while counts is None:
+        words.append(rng.getrandbits(64))
+        counts = weighing.push(words[-1], (old + 64 * (len(words) - 1)) % period)
+
+    # each block counts the pattern bits after those of the one before
+    blocks = weighing.blocks
+    stream_bits = [64 * index + first + offset for index, first, count in blocks for offset in range(count)]
+    assert [(start + position) % period for position in stream_bits] == [(start + offset) % period for offset in range(period)]
+    assert blocks[0][:2] == [0, 0] and all(count <= 1024 for _, _, count in blocks)
+    assert all(count >= 961 for _, _, count in blocks[:-1])
+
+    # and starts at the first word after the comparison that holds the next bit
+    counted = 0
+    for before, (index, first, _) in zip(blocks, blocks[1:]):
+        counted += before[2]
+        earliest = before[0] + model.BLOCK_WORDS + compare_words
+        holds = [(counted - 64 * word) % period < 64 for word in range(earliest, index + 1)]
+        assert holds == [False] * (index - earliest) + [True]
+        assert first == (counted - 64 * index) % period
+        assert index - earliest <= period // 64 + 1
+
+    new = sum(bit(words[position // 64], position % 64) != bit(buffer, (start + position) % period) for position in stream_bits)
+    old_errors = sum(bit(words[position // 64], position % 64) != bit(buffer, (old + position) % period) for position in stream_bits)
+    assert counts == (new, old_errors)
 
 
 def test_error_at_one_place_declares_no_slip():

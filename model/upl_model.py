@@ -145,17 +145,27 @@ def block_total(buffer, period, block, candidate):
     return sum(error_bits(word, expected_word(buffer, phase)) for word, phase in zip(block, phases))
 
 
-def accepted_phase(buffer, period, block, tolerance):
-    """The fitting candidate with the lowest block total, if no other fitting candidate ties it."""
+def lowest_phases(buffer, period, block, tolerance):
+    """Fitting candidates with the lowest block total, in scan order."""
     fits = fitting_phases(buffer, period, block, tolerance)
     if not fits:
-        return None
+        return []
     totals = {candidate: block_total(buffer, period, block, candidate) for candidate in fits}
     lowest = min(totals.values())
-    best = [candidate for candidate, total in totals.items() if total == lowest]
+    return [candidate for candidate in fits if totals[candidate] == lowest]
+
+
+def accepted_phase(buffer, period, block, tolerance):
+    """The fitting candidate with the lowest block total, if no other fitting candidate ties it."""
+    best = lowest_phases(buffer, period, block, tolerance)
     if len(best) != 1:
         return None
     return best[0]
+
+
+def walk_rounds(period):
+    """W: survived tie rounds in a row that accept the hypothesis of the tie walk."""
+    return period // 1024 + period // 8192 + period // 16384 + 3
 
 
 def word_positions(period):
@@ -169,6 +179,11 @@ class Tracker:
     A round over all candidates lasts `round_words` live words (by default one
     word per step of 16 candidates). push() returns (index, phase) when a phase
     is handed over: live word `index` is the first one checked at `phase`.
+
+    The tie walk names its hypothesis by the phase that it gives live word 0,
+    which stays the same along the stream. Another reference would shift every
+    offset by one constant and give the same walk, since the walk moves to the
+    next offset modulo P.
     """
 
     def __init__(self, buffer, period, tolerance, round_words=None, handover_words=PREFETCH_WORDS):
@@ -187,12 +202,16 @@ class Tracker:
         self.predicted = None
         self.confirmed = 0
         self.rounds = 0
+        self.walk_rounds = walk_rounds(period)
+        self.hypothesis = None
+        self.survived = 0
 
     def restart(self):
         self.mode = "collect"
         self.block = []
         self.block_start = None
         self.aligned = False
+        self.hypothesis = None
 
     def _new_block(self):
         self.mode = "collect"
@@ -204,6 +223,33 @@ class Tracker:
         relative = (WORD_BITS * (self.index - self.block_start)) % self.period
         return (BLOCK_STEP_BITS - relative) % self.period < WORD_BITS
 
+    def _decide(self):
+        """Phase accepted by the round just stored, by its lowest total or by the tie walk."""
+        best = lowest_phases(self.buffer, self.period, self.block, self.tolerance)
+        if len(best) == 1:
+            self.hypothesis = None
+            return best[0]
+        if not best:
+            self.survived = 0
+            return None
+
+        shift = WORD_BITS * self.block_start
+        offsets = sorted((candidate - shift) % self.period for candidate in best)
+        if self.hypothesis is None:
+            self.hypothesis = (best[0] - shift) % self.period
+            self.survived = 1
+        elif self.hypothesis in offsets:
+            self.survived += 1
+        else:
+            later = [offset for offset in offsets if offset > self.hypothesis]
+            self.hypothesis = later[0] if later else offsets[0]
+            self.survived = 1
+        if self.survived < self.walk_rounds:
+            return None
+        phase = (self.hypothesis + shift) % self.period
+        self.hypothesis = None
+        return phase
+
     def push(self, word):
         self.index += 1
         if self.mode == "collect":
@@ -213,7 +259,7 @@ class Tracker:
                 self.block_start = self.index
             self.block.append(word)
             if len(self.block) == BLOCK_WORDS:
-                self.accepted = accepted_phase(self.buffer, self.period, self.block, self.tolerance)
+                self.accepted = self._decide()
                 self.rounds += 1
                 self.wait = self.round_words
                 self.mode = "round"
@@ -246,6 +292,65 @@ class Tracker:
             phase = (self.predicted + self.handover_words * WORD_BITS) % self.period
             return first, phase
 
+        return None
+
+
+class Weighing:
+    """Wrong bits over one whole pattern period at a new phase and at the checker's.
+
+    Fed with every valid live word and the checker's phase of that word, from
+    the word after the confirmation. `phase` is the new phase of the first one.
+    A block is 16 consecutive live words, counted from its first bit, and its
+    comparison lasts `compare_words` live words after its last word. The next
+    block starts at the first word after that which holds the pattern bit after
+    the last one counted. push() returns (new, old), the two counts, at the word
+    that brings the count to P bits. `blocks` holds the word index, first bit
+    and bits counted of each block.
+    """
+
+    def __init__(self, buffer, period, phase, compare_words=BLOCK_WORDS):
+        self.buffer = buffer
+        self.period = period
+        self.phase = phase
+        self.start = phase
+        self.compare_words = compare_words
+        self.index = -1
+        self.counted = 0
+        self.new_errors = 0
+        self.old_errors = 0
+        self.block_words = 0
+        self.wait = 0
+        self.blocks = []
+
+    def push(self, word, checker_phase):
+        self.index += 1
+        phase = self.phase
+        self.phase = next_phase(phase, self.period)
+        if self.wait > 0:
+            self.wait -= 1
+            return None
+
+        first = 0
+        if self.block_words == 0:
+            first = (self.start + self.counted - phase) % self.period
+            if first >= WORD_BITS:
+                return None
+            self.blocks.append([self.index, first, 0])
+
+        # count the bits of the word from `first`, up to the P-th
+        last = min(WORD_BITS, first + self.period - self.counted)
+        mask = low_mask(last) ^ low_mask(first)
+        self.new_errors += ((word ^ expected_word(self.buffer, phase)) & mask).bit_count()
+        self.old_errors += ((word ^ expected_word(self.buffer, checker_phase)) & mask).bit_count()
+        self.counted += last - first
+        self.blocks[-1][2] += last - first
+        self.block_words += 1
+
+        if self.counted == self.period:
+            return self.new_errors, self.old_errors
+        if self.block_words == BLOCK_WORDS:
+            self.block_words = 0
+            self.wait = self.compare_words
         return None
 
 
@@ -373,9 +478,10 @@ class Lane:
     search takes GROUP_CYCLES per group and no drain.
     """
 
-    def __init__(self, settings=None, round_words=None):
+    def __init__(self, settings=None, round_words=None, compare_words=BLOCK_WORDS):
         self.settings = settings or Settings()
         self.round_words = round_words
+        self.compare_words = compare_words
         self.reset()
 
     def reset(self):
@@ -393,6 +499,8 @@ class Lane:
         self.monitor = None
         self.checker_phase = None
         self.switch = None
+        self.verifying = False
+        self.weighing = None
         self.word_index = -1
 
     def command(self, learn=False, check=False, stop=False):
@@ -428,6 +536,7 @@ class Lane:
         self.checker_phase = None
         self.switch = None
         self.verifying = False
+        self.weighing = None
         self.word_index = -1
 
     def step(self, valid=False, word=0, learn=False, check=False, stop=False):
@@ -481,6 +590,7 @@ class Lane:
 
         result = Result()
         tracking = self.switch is not None or (self.tracker.mode != "idle" and not self.verifying)
+        checked_phase = self.checker_phase
         if self.checker_phase is not None:
             expected = expected_word(self.buffer, self.checker_phase)
             result.valid = True
@@ -489,6 +599,7 @@ class Lane:
             outcome = self.monitor.push((word ^ expected) & WORD_MASK, tracking)
             if outcome == SLIP:
                 self.verifying = False
+                self.weighing = None
                 self.tracker.restart()
             elif outcome == RECUR and not self.verifying:
                 # a search with the lock held; only a new phase is a slip
@@ -497,13 +608,34 @@ class Lane:
             self.checker_phase = next_phase(self.checker_phase, self.pattern_period)
 
         handover = self.tracker.push(word)
+        if self.weighing is not None:
+            counts = self.weighing.push(word, checked_phase)
+            if counts is not None:
+                handover = self._weighed(*counts)
+        elif handover is not None and self.verifying:
+            handover = self._verify(handover)
         if handover is not None:
-            if self.verifying:
-                self.verifying = False
-                first, phase = handover
-                ahead = (first - self.word_index - 1) * WORD_BITS
-                if phase == (self.checker_phase + ahead) % self.pattern_period:
-                    return result
-                self.monitor.declare_slip()
             self.switch = handover
         return result
+
+    def _verify(self, handover):
+        """A phase confirmed by a search with the lock held is weighed unless it is the checker's."""
+        first, phase = handover
+        ahead = (first - self.word_index - 1) * WORD_BITS
+        if phase == (self.checker_phase + ahead) % self.pattern_period:
+            self.verifying = False
+            return None
+        start = (phase - ahead) % self.pattern_period
+        self.weighing = Weighing(self.buffer, self.pattern_period, start, self.compare_words)
+        return None
+
+    def _weighed(self, new_errors, old_errors):
+        """Hands the weighed phase over, with a slip, only if it has fewer wrong bits."""
+        phase = self.weighing.phase
+        self.weighing = None
+        self.verifying = False
+        if new_errors >= old_errors:
+            return None
+        self.monitor.declare_slip()
+        ahead = self.tracker.handover_words
+        return self.word_index + 1 + ahead, (phase + ahead * WORD_BITS) % self.pattern_period
