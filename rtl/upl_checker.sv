@@ -12,7 +12,9 @@ module upl_checker (
   input  logic [7:0]       cfg_slip_words,
   input  logic [6:0]       cfg_slip_bits,
   input  logic             confirm,
+  input  logic             keep,
   input  logic [14:0]      phase_ahead,
+  output logic [14:0]      check_phase,
   output logic [3:0]       chk_req,
   output logic [3:0][7:0]  chk_row,
   output logic [3:0][3:0]  chk_tag,
@@ -231,6 +233,8 @@ module upl_checker (
       end
     end
   end
+
+  assign check_phase = fetch_phase;
 
   always_ff @(posedge clk) begin
     if (live_word) begin
@@ -512,6 +516,9 @@ module upl_checker (
       end
 
       // the search after recurring errors ends: a new phase is a slip, declared at the hand-over
+      if (keep) begin
+        verifying <= 1'b0;
+      end
       if (confirm && verifying) begin
         verifying <= 1'b0;
         if (moved) begin

@@ -89,6 +89,8 @@ module upl_lane #(
   logic [6:0]       phase_step;
   logic             confirm;
   logic [14:0]      phase_ahead;
+  logic             keep;
+  logic [14:0]      check_phase;
 
   logic [3:0]       chk_req;
   logic [3:0][7:0]  chk_row;
@@ -248,7 +250,9 @@ module upl_lane #(
     .cfg_slip_words (slip_words),
     .cfg_slip_bits  (slip_bits),
     .confirm        (confirm),
+    .keep           (keep),
     .phase_ahead    (phase_ahead),
+    .check_phase    (check_phase),
     .chk_req        (chk_req),
     .chk_row        (chk_row),
     .chk_tag        (chk_tag),
@@ -276,6 +280,7 @@ module upl_lane #(
     .cfg_tolerance (tolerance),
     .slip          (slip),
     .verify        (verify),
+    .check_phase   (check_phase),
     .test_en       (scan_en),
     .trk_req       (trk_req),
     .trk_row       (trk_row),
@@ -287,6 +292,7 @@ module upl_lane #(
     .rd_data       (rd_data),
     .phase_step    (phase_step),
     .confirm       (confirm),
+    .keep          (keep),
     .phase_ahead   (phase_ahead)
   );
 

@@ -9,6 +9,7 @@ module upl_tracker (
   input  logic [6:0]       cfg_tolerance,
   input  logic             slip,
   input  logic             verify,
+  input  logic [14:0]      check_phase,
   input  logic             test_en,
   output logic [3:0]       trk_req,
   output logic [3:0][7:0]  trk_row,
@@ -20,6 +21,7 @@ module upl_tracker (
   input  logic [3:0][63:0] rd_data,
   output logic [6:0]       phase_step,
   output logic             confirm,
+  output logic             keep,
   output logic [14:0]      phase_ahead
 );
 
@@ -28,6 +30,7 @@ module upl_tracker (
   localparam logic [1:0] KIND_SCAN    = 2'd0;
   localparam logic [1:0] KIND_TEST    = 2'd1;
   localparam logic [1:0] KIND_CONFIRM = 2'd2;
+  localparam logic [1:0] KIND_WEIGH   = 2'd3;
 
   localparam int META_W = 16;
 
@@ -45,6 +48,8 @@ module upl_tracker (
     ACCEPT,
     CONFIRM_FILL,
     CONFIRM,
+    WEIGH_FILL,
+    WEIGH,
     DONE
   } state_t;
 
@@ -58,6 +63,7 @@ module upl_tracker (
   logic [14:0]      ahead;
   logic [14:0]      ahead_step;
   logic [14:0]      ahead_negated;
+  logic [15:0]      ahead_negated_minus_period;
   logic [10:0]      last_step;
   logic [15:0]      last_mask;
   logic [14:0]      period_minus_one;
@@ -69,6 +75,7 @@ module upl_tracker (
   logic [15:0]      align_distance;
   logic [15:0]      align_wrapped;
   logic             align_near;
+  logic [5:0]       align_offset;
   logic             align;
 
   // block of live words
@@ -91,6 +98,47 @@ module upl_tracker (
   logic [3:0]       vector_first;
   logic [14:0]      candidate;
   logic [1:0]       epoch;
+  logic             scan_end;
+  logic             pick_end;
+  logic             round_done;
+
+  // tie walk
+  logic             walk_on;
+  logic [6:0]       walk_count;
+  logic [6:0]       walk_rounds;
+  logic [14:0]      walk_delta;
+  logic [14:0]      walk_base;
+  logic [14:0]      walk_phase;
+  logic [14:0]      first_delta;
+  logic             walk_in;
+  logic             walk_take;
+  logic [14:0]      anchor_phase;
+  logic [14:0]      anchor_first;
+  logic [14:0]      candidate_key;
+  logic [14:0]      candidate_delta;
+  logic             next_valid;
+  logic [14:0]      next_key;
+  logic [14:0]      next_delta;
+
+  // weighing against the checker's phase
+  logic             recheck;
+  logic             weigh_second;
+  logic [15:0]      weigh_left;
+  logic [5:0]       weigh_start;
+  logic [10:0]      weigh_end;
+  logic [10:0]      weigh_count;
+  logic [14:0]      weigh_anchor;
+  logic [14:0]      weigh_new;
+  logic [14:0]      weigh_old;
+  logic [15:0]      sum_new;
+  logic [15:0]      sum_old;
+  logic [15:0]      sum_old_final;
+  logic             better;
+  logic [6:0]       mask_low;
+  logic [6:0]       mask_high;
+  logic signed [11:0] mask_reach;
+  logic [63:0]      probe_mask;
+  logic [78:0]      window_mask;
 
   // accepted candidate
   logic [1:0]       accept_count;
@@ -156,6 +204,25 @@ module upl_tracker (
   logic             result_last;
   logic [10:0]      result_step;
 
+  // a + b mod P and a - b mod P, for a and b below P
+  function automatic logic [14:0] mod_add(
+    input logic [14:0] a,
+    input logic [14:0] b,
+    input logic [15:0] modulus
+  );
+    logic [15:0] sum;
+    sum     = {1'b0, a} + {1'b0, b};
+    mod_add = 15'((sum >= modulus) ? sum - modulus : sum);
+  endfunction
+
+  function automatic logic [14:0] mod_sub(
+    input logic [14:0] a,
+    input logic [14:0] b,
+    input logic [15:0] modulus
+  );
+    mod_sub = 15'((a >= b) ? {1'b0, a} - {1'b0, b} : {1'b0, a} + modulus - {1'b0, b});
+  endfunction
+
   function automatic logic [14:0] phase_add(
     input logic [14:0] phase,
     input logic [14:0] addend,
@@ -178,10 +245,11 @@ module upl_tracker (
   assign align_distance = {1'b0, align_target} - {1'b0, live_phase};
   assign align_wrapped  = align_distance + period;
   assign align_near     = align_distance[15] ? align_wrapped[15:6] == 10'd0 : align_distance[15:6] == 10'd0;
+  assign align_offset   = align_distance[15] ? align_wrapped[5:0] : align_distance[5:0];
 
   // block capture, on a gated clock
   assign fill_take = in_valid
-                  && ((state == FILL && (!align || align_near))
+                  && (((state == FILL || state == WEIGH_FILL) && (!align || align_near))
                    || state == CONFIRM_FILL);
 
   upl_clock_gate u_block_gate (
@@ -219,11 +287,56 @@ module upl_tracker (
     end else if (in_valid && state >= FILL && state != DONE) begin
       if (fill_take && fill_count == 4'd0 && state == FILL) begin
         live_phase <= ahead_step;
-      end else if (fill_take && fill_count == 4'd0) begin
+      end else if (fill_take && fill_count == 4'd0 && state == CONFIRM_FILL) begin
         live_phase <= phase_add(live_phase, candidate_step, candidate_step_minus_period);
       end else begin
         live_phase <= live_phase_stepped;
       end
+    end
+  end
+
+  // the walk's reference follows each new block's frame until a walk starts
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      anchor_phase <= 15'd0;
+    end else if (in_valid && state >= FILL && state != DONE) begin
+      if (fill_take && fill_count == 4'd0 && state == FILL && !walk_on) begin
+        anchor_phase <= ahead_step;
+      end else begin
+        anchor_phase <= phase_add(anchor_phase, {8'd0, step}, step_minus_period);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_take && fill_count == 4'd0 && state == FILL) begin
+      anchor_first <= walk_on ? phase_add(anchor_phase, ahead_negated, ahead_negated_minus_period) : 15'd0;
+    end
+  end
+
+  // candidates are ranked by their offset after the walk's hypothesis
+  always_ff @(posedge clk) begin
+    walk_base       <= mod_add(anchor_first, walk_delta, period);
+    candidate_delta <= mod_add(walk_delta, 15'(candidate_key + 15'd1), period);
+  end
+
+  assign walk_phase  = (walk_base == 15'd0) ? period_minus_one : walk_base - 15'd1;
+  assign first_delta = (fit_phase == period_minus_one) ? 15'd0 : fit_phase + 15'd1;
+
+  // weighing masks, so that each block counts its share of one period
+  assign mask_low   = (sequence_kind == KIND_WEIGH && sequence_index == 4'd0) ? {1'b0, weigh_start} : 7'd0;
+  assign mask_reach = $signed({1'b0, weigh_end}) - $signed({2'b0, sequence_index, 6'd0});
+  assign mask_high  = (sequence_kind != KIND_WEIGH || mask_reach >= 12'sd64) ? 7'd64
+                    : (mask_reach <= 12'sd0) ? 7'd0 : 7'(mask_reach);
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      probe_mask[b] = 7'(b) >= mask_low && 7'(b) < mask_high;
+    end
+    for (int w = 0; w < 79; w++) begin
+      window_mask[w] = sequence_kind != KIND_WEIGH
+                    || (7'(w) >= mask_low + {3'd0, sequence_phase[3:0]}
+                     && 7'(w) < mask_high + {3'd0, sequence_phase[3:0]});
     end
   end
 
@@ -365,8 +478,8 @@ module upl_tracker (
     end else begin
       window_valid <= issue;
     end
-    window            <= pair_shifted;
-    probe             <= block[want_probe];
+    window            <= pair_shifted & window_mask;
+    probe             <= block[want_probe] & probe_mask;
     window_candidates <= want_candidates;
     window_meta       <= {epoch, sequence_kind, want_last, sequence_step};
   end
@@ -407,6 +520,18 @@ module upl_tracker (
   // the fitting candidate with the lowest total over the block is taken, if no other ties it
   assign best_fit = fit_found && fit_unique;
 
+  // a tied hypothesis that has survived walk_rounds rounds in a row is taken
+  assign scan_end   = state == SCAN && result_current && result_kind == KIND_SCAN
+                   && result_match == 16'd0 && result_last;
+  assign pick_end   = state == PICK && vector == 16'd0 && vector_step == last_step;
+  assign round_done = scan_end || pick_end;
+  assign walk_take  = fit_found && !fit_unique && walk_on && walk_in && walk_count + 7'd1 >= walk_rounds;
+
+  // the blocks of a weighing take exactly one period of the new phase
+  assign weigh_count   = weigh_end - {5'd0, weigh_start};
+  assign sum_old_final = sum_old + {9'd0, result_count};
+  assign better        = sum_new < sum_old_final;
+
   // control
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -420,20 +545,28 @@ module upl_tracker (
       fill_count    <= 4'd0;
       fit_found     <= 1'b0;
       accept_count  <= 2'd0;
+      walk_on       <= 1'b0;
+      recheck       <= 1'b0;
+      keep          <= 1'b0;
     end else begin
       confirm <= 1'b0;
+      keep    <= 1'b0;
 
       if (start) begin
         state        <= SETUP_STEP;
         step         <= 7'd64;
         sequence_run <= 1'b0;
         epoch        <= epoch + 2'd1;
+        walk_on      <= 1'b0;
+        recheck      <= 1'b0;
       end else if ((slip || verify) && state >= FILL) begin
         state        <= FILL;
         align        <= 1'b0;
         fill_count   <= 4'd0;
         sequence_run <= 1'b0;
         epoch        <= epoch + 2'd1;
+        walk_on      <= 1'b0;
+        recheck      <= verify;
       end else begin
         if (issue) begin
           if (sequence_kind == KIND_SCAN) begin
@@ -475,6 +608,8 @@ module upl_tracker (
 
           SETUP_NEGATE: begin
             ahead_negated <= (ahead == 15'd0) ? 15'd0 : 15'(period - {1'b0, ahead});
+            ahead_negated_minus_period <= (ahead == 15'd0) ? 16'd0 - period : 16'd0 - {1'b0, ahead};
+            walk_rounds   <= 7'(period >> 10) + 7'(period >> 13) + 7'(period >> 14) + 7'd3;
             last_step     <= period_minus_one[14:4];
             for (int j = 0; j < 16; j++) begin
               last_mask[j] <= 4'(j) <= period_minus_one[3:0];
@@ -508,9 +643,9 @@ module upl_tracker (
                 epoch        <= epoch + 2'd1;
                 state        <= PICK;
               end else if (result_last) begin
-                state      <= best_fit ? ACCEPT : FILL;
-                align      <= 1'b1;
-                fill_count <= 4'd0;
+                state        <= (best_fit || walk_take) ? ACCEPT : FILL;
+                align        <= 1'b1;
+                fill_count   <= 4'd0;
                 accept_count <= 2'd0;
               end
             end
@@ -522,7 +657,7 @@ module upl_tracker (
               vector[vector_first] <= 1'b0;
               state                <= TEST_START;
             end else if (vector_step == last_step) begin
-              state        <= best_fit ? ACCEPT : FILL;
+              state        <= (best_fit || walk_take) ? ACCEPT : FILL;
               align        <= 1'b1;
               fill_count   <= 4'd0;
               accept_count <= 2'd0;
@@ -541,6 +676,7 @@ module upl_tracker (
             sequence_phase  <= candidate;
             sequence_index  <= 4'd0;
             candidate_total <= 11'd0;
+            candidate_key   <= mod_sub(candidate, walk_base, period);
             state           <= TEST;
           end
 
@@ -557,14 +693,26 @@ module upl_tracker (
             end
           end
 
+          // the hypothesis has key P - 1, and the next tied candidate after it the lowest key
           RANK: begin
             if (!fit_found || candidate_total < fit_total) begin
-              fit_found  <= 1'b1;
-              fit_unique <= 1'b1;
-              fit_phase  <= candidate;
-              fit_total  <= candidate_total;
+              fit_found   <= 1'b1;
+              fit_unique  <= 1'b1;
+              fit_phase   <= candidate;
+              fit_total   <= candidate_total;
+              walk_in     <= candidate_key == period_minus_one;
+              next_valid  <= candidate_key != period_minus_one;
+              next_key    <= candidate_key;
+              next_delta  <= candidate_delta;
             end else if (candidate_total == fit_total) begin
               fit_unique <= 1'b0;
+              if (candidate_key == period_minus_one) begin
+                walk_in <= 1'b1;
+              end else if (!next_valid || candidate_key < next_key) begin
+                next_valid <= 1'b1;
+                next_key   <= candidate_key;
+                next_delta <= candidate_delta;
+              end
             end
             state <= PICK;
           end
@@ -617,8 +765,66 @@ module upl_tracker (
                 fill_count   <= 4'd0;
                 state        <= FILL;
               end else if (result_last) begin
-                confirm <= 1'b1;
+                if (recheck && live_phase != check_phase) begin
+                  align      <= 1'b0;
+                  fill_count <= 4'd0;
+                  weigh_left <= period;
+                  sum_new    <= 16'd0;
+                  sum_old    <= 16'd0;
+                  state      <= WEIGH_FILL;
+                end else begin
+                  confirm <= 1'b1;
+                  state   <= DONE;
+                end
+              end
+            end
+          end
+
+          WEIGH_FILL: begin
+            if (fill_take) begin
+              fill_count <= fill_count + 4'd1;
+              align      <= 1'b0;
+              if (fill_count == 4'd0) begin
+                weigh_start  <= align ? align_offset : 6'd0;
+                weigh_anchor <= live_phase;
+                weigh_new    <= phase_add(live_phase, ahead_negated, ahead_negated_minus_period);
+                weigh_old    <= phase_add(check_phase, ahead_negated, ahead_negated_minus_period);
+              end
+              if (fill_count == 4'd15) begin
+                weigh_end      <= (weigh_left >= 16'd1024 - {10'd0, weigh_start})
+                                ? 11'd1024 : 11'(weigh_left) + {5'd0, weigh_start};
+                weigh_second   <= 1'b0;
+                sequence_run   <= 1'b1;
+                sequence_kind  <= KIND_WEIGH;
+                sequence_phase <= weigh_new;
+                sequence_index <= 4'd0;
+                state          <= WEIGH;
+              end
+            end
+          end
+
+          WEIGH: begin
+            if (result_current && result_kind == KIND_WEIGH) begin
+              if (weigh_second) begin
+                sum_old <= sum_old_final;
+              end else begin
+                sum_new <= sum_new + {9'd0, result_count};
+              end
+              if (result_last && !weigh_second) begin
+                weigh_second   <= 1'b1;
+                sequence_run   <= 1'b1;
+                sequence_phase <= weigh_old;
+                sequence_index <= 4'd0;
+              end else if (result_last && weigh_left == {5'd0, weigh_count}) begin
+                confirm <= better;
+                keep    <= !better;
                 state   <= DONE;
+              end else if (result_last) begin
+                weigh_left   <= weigh_left - {5'd0, weigh_count};
+                align_target <= mod_add(weigh_anchor, 15'(weigh_end), period);
+                align        <= 1'b1;
+                fill_count   <= 4'd0;
+                state        <= WEIGH_FILL;
               end
             end
           end
@@ -626,6 +832,23 @@ module upl_tracker (
           default: begin
           end
         endcase
+
+        if (round_done) begin
+          if (best_fit || walk_take) begin
+            walk_on <= 1'b0;
+          end else if (fit_found && walk_on && walk_in) begin
+            walk_count <= walk_count + 7'd1;
+          end else if (fit_found) begin
+            walk_on    <= 1'b1;
+            walk_count <= 7'd1;
+            walk_delta <= walk_on ? next_delta : first_delta;
+          end else begin
+            walk_count <= 7'd0;
+          end
+          if (walk_take) begin
+            fit_phase <= walk_phase;
+          end
+        end
       end
     end
   end
