@@ -13,6 +13,7 @@ module checker_watch_reset (
   input logic [7:0]       cfg_slip_words_in,
   input logic [6:0]       cfg_slip_bits_in,
   input logic             confirm_in,
+  input logic             keep_in,
   input logic [14:0]      phase_ahead_in,
   input logic [3:0]       chk_gnt_in,
   input logic [3:0]       rd_valid_in,
@@ -42,6 +43,7 @@ module checker_watch_reset (
   logic [7:0]       cfg_slip_words;
   logic [6:0]       cfg_slip_bits;
   logic             confirm;
+  logic             keep;
   logic [14:0]      phase_ahead;
   logic [3:0]       chk_gnt;
   logic [3:0]       rd_valid;
@@ -62,6 +64,7 @@ module checker_watch_reset (
     cfg_slip_words <= cfg_slip_words_in;
     cfg_slip_bits  <= cfg_slip_bits_in;
     confirm        <= confirm_in;
+    keep           <= keep_in;
     phase_ahead    <= phase_ahead_in;
     chk_gnt        <= chk_gnt_in;
     rd_valid       <= rd_valid_in;
@@ -80,6 +83,7 @@ module checker_watch_reset (
   logic            gold_res_lock;
   logic            gold_slip;
   logic            gold_verify;
+  logic [14:0]     gold_check_phase;
   logic [3:0]      mutant_chk_req;
   logic [3:0][7:0] mutant_chk_row;
   logic [3:0][3:0] mutant_chk_tag;
@@ -89,6 +93,7 @@ module checker_watch_reset (
   logic            mutant_res_lock;
   logic            mutant_slip;
   logic            mutant_verify;
+  logic [14:0]     mutant_check_phase;
 
   upl_checker gold (
     .clk            (clk),
@@ -104,7 +109,9 @@ module checker_watch_reset (
     .cfg_slip_words (cfg_slip_words),
     .cfg_slip_bits  (cfg_slip_bits),
     .confirm        (confirm),
+    .keep           (keep),
     .phase_ahead    (phase_ahead),
+    .check_phase    (gold_check_phase),
     .chk_req        (gold_chk_req),
     .chk_row        (gold_chk_row),
     .chk_tag        (gold_chk_tag),
@@ -135,7 +142,9 @@ module checker_watch_reset (
     .cfg_slip_words (cfg_slip_words),
     .cfg_slip_bits  (cfg_slip_bits),
     .confirm        (confirm),
+    .keep           (keep),
     .phase_ahead    (phase_ahead),
+    .check_phase    (mutant_check_phase),
     .chk_req        (mutant_chk_req),
     .chk_row        (mutant_chk_row),
     .chk_tag        (mutant_chk_tag),
@@ -163,7 +172,8 @@ module checker_watch_reset (
                     && gold_res_err_bits == mutant_res_err_bits
                     && gold_res_lock == mutant_res_lock
                     && gold_slip == mutant_slip
-                    && gold_verify == mutant_verify;
+                    && gold_verify == mutant_verify
+                    && gold_check_phase == mutant_check_phase;
 
   // register correspondence
   logic [2:0] head_equal;

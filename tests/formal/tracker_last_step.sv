@@ -10,6 +10,7 @@ module tracker_last_step (
   input logic [6:0]       cfg_tolerance_in,
   input logic             slip_in,
   input logic             verify_in,
+  input logic [14:0]      check_phase_in,
   input logic             test_en_in,
   input logic [3:0]       trk_gnt_in,
   input logic [3:0]       rd_valid_in,
@@ -36,6 +37,7 @@ module tracker_last_step (
   logic [6:0]       cfg_tolerance;
   logic             slip;
   logic             verify;
+  logic [14:0]      check_phase;
   logic             test_en;
   logic [3:0]       trk_gnt;
   logic [3:0]       rd_valid;
@@ -53,6 +55,7 @@ module tracker_last_step (
     cfg_tolerance <= cfg_tolerance_in;
     slip          <= slip_in;
     verify        <= verify_in;
+    check_phase   <= check_phase_in;
     test_en       <= test_en_in;
     trk_gnt       <= trk_gnt_in;
     rd_valid      <= rd_valid_in;
@@ -67,12 +70,14 @@ module tracker_last_step (
   logic [3:0][3:0] gold_trk_tag;
   logic [6:0]      gold_phase_step;
   logic            gold_confirm;
+  logic            gold_keep;
   logic [14:0]     gold_phase_ahead;
   logic [3:0]      mutant_trk_req;
   logic [3:0][7:0] mutant_trk_row;
   logic [3:0][3:0] mutant_trk_tag;
   logic [6:0]      mutant_phase_step;
   logic            mutant_confirm;
+  logic            mutant_keep;
   logic [14:0]     mutant_phase_ahead;
 
   upl_tracker gold (
@@ -86,6 +91,7 @@ module tracker_last_step (
     .cfg_tolerance (cfg_tolerance),
     .slip          (slip),
     .verify        (verify),
+    .check_phase   (check_phase),
     .test_en       (test_en),
     .trk_req       (gold_trk_req),
     .trk_row       (gold_trk_row),
@@ -97,6 +103,7 @@ module tracker_last_step (
     .rd_data       (rd_data),
     .phase_step    (gold_phase_step),
     .confirm       (gold_confirm),
+    .keep          (gold_keep),
     .phase_ahead   (gold_phase_ahead)
   );
 
@@ -111,6 +118,7 @@ module tracker_last_step (
     .cfg_tolerance (cfg_tolerance),
     .slip          (slip),
     .verify        (verify),
+    .check_phase   (check_phase),
     .test_en       (test_en),
     .trk_req       (mutant_trk_req),
     .trk_row       (mutant_trk_row),
@@ -122,6 +130,7 @@ module tracker_last_step (
     .rd_data       (rd_data),
     .phase_step    (mutant_phase_step),
     .confirm       (mutant_confirm),
+    .keep          (mutant_keep),
     .phase_ahead   (mutant_phase_ahead)
   );
 
@@ -133,6 +142,7 @@ module tracker_last_step (
                     && gold_trk_tag == mutant_trk_tag
                     && gold_phase_step == mutant_phase_step
                     && gold_confirm == mutant_confirm
+                    && gold_keep == mutant_keep
                     && gold_phase_ahead == mutant_phase_ahead;
 
   // register correspondence, the strengthening that makes the proof inductive
@@ -145,20 +155,23 @@ module tracker_last_step (
   logic control_equal;
   logic constants_equal;
   logic round_equal;
+  logic walk_equal;
+  logic weigh_equal;
   logic queue_equal;
   logic compare_equal;
   logic last_step_equal;
 
-  assign control_equal = `SAME(state) && `SAME(confirm) && `SAME(epoch) && `SAME(align)
+  assign control_equal = `SAME(state) && `SAME(confirm) && `SAME(keep) && `SAME(epoch) && `SAME(align)
                       && `SAME(align_target) && `SAME(fill_count) && `SAME(live_phase)
                       && `SAME(block) && `SAME(u_block_gate.u_icg.enable_latch)
                       && `SAME(block_tolerance) && `SAME(u_tolerance_gate.u_icg.enable_latch)
                       && `SAME(sequence_run) && `SAME(sequence_kind) && `SAME(sequence_phase)
-                      && `SAME(sequence_step) && `SAME(sequence_index);
+                      && `SAME(sequence_step) && `SAME(sequence_index) && `SAME(recheck);
 
   assign constants_equal = `SAME(step) && `SAME(step_minus_period) && `SAME(multiple)
                         && `SAME(multiple_count) && `SAME(ahead) && `SAME(ahead_step)
-                        && `SAME(ahead_negated) && `SAME(last_mask) && `SAME(period_minus_one);
+                        && `SAME(ahead_negated) && `SAME(ahead_negated_minus_period) && `SAME(last_mask)
+                        && `SAME(period_minus_one) && `SAME(walk_rounds);
 
   assign round_equal = `SAME(fit_found) && `SAME(fit_unique) && `SAME(fit_phase)
                     && `SAME(fit_total) && `SAME(candidate_total) && `SAME(vector)
@@ -166,6 +179,15 @@ module tracker_last_step (
                     && `SAME(accept_sum) && `SAME(candidate_step)
                     && `SAME(candidate_step_minus_period) && `SAME(candidate_back)
                     && `SAME(candidate_back_minus_period) && `SAME(confirm_phase);
+
+  assign walk_equal = `SAME(walk_on) && `SAME(walk_count) && `SAME(walk_delta) && `SAME(walk_base)
+                   && `SAME(walk_in) && `SAME(anchor_phase) && `SAME(anchor_first)
+                   && `SAME(candidate_key) && `SAME(candidate_delta) && `SAME(next_valid)
+                   && `SAME(next_key) && `SAME(next_delta);
+
+  assign weigh_equal = `SAME(weigh_second) && `SAME(weigh_left) && `SAME(weigh_start)
+                    && `SAME(weigh_end) && `SAME(weigh_anchor) && `SAME(weigh_new) && `SAME(weigh_old)
+                    && `SAME(sum_new) && `SAME(sum_old);
 
   assign queue_equal = `SAME(queue) && `SAME(queue_count) && `SAME(head_index)
                     && `SAME(head_index_next) && `SAME(request_index) && `SAME(inflight)
@@ -197,6 +219,8 @@ module tracker_last_step (
                           && control_equal
                           && constants_equal
                           && round_equal
+                          && walk_equal
+                          && weigh_equal
                           && queue_equal
                           && compare_equal
                           && last_step_equal;
