@@ -13,7 +13,8 @@ EDITS = {
         (r"state <= range_empty \? IDLE : RUN;", "if (range_empty) state <= IDLE; else state <= RUN;", 1),
     ],
     "upl_tracker.sv": [
-        (r"state(\s*)<= best_fit \? ACCEPT : FILL;", r"if (best_fit) state\1<= ACCEPT; else state\1<= FILL;", 2),
+        (r"state(\s*)<= \(best_fit \|\| walk_take\) \? ACCEPT : FILL;",
+         r"if (best_fit || walk_take) state\1<= ACCEPT; else state\1<= FILL;", 2),
     ],
     "upl_checker.sv": [
         (r"rd_tag\[b\]\[3\]", "rd_tag[b] >= 4'd8", 1),
