@@ -119,6 +119,39 @@ proc hold_lane_output_nets {} {
   puts "lane outputs: $held nets kept free of repair"
 }
 
+# The clamp enables carry rst_core_n to the pattern-block outputs under a max delay of one cycle,
+# and hold buffers put on them for the enable registers' paths sit on that bound too. The nets from
+# each clamp's enable pin back through buffers to the gate that joins rst_core_n are kept from
+# repair, so hold is repaired on the register's own branch.
+proc hold_clamp_enable_nets {} {
+  set held 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match {*u_clamp.g_bit*u_and} [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set net [$iterm getNet]
+      while {$net ne "NULL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        incr held
+        set driver "NULL"
+        foreach pin [$net getITerms] {
+          if {[$pin getIoType] eq "OUTPUT"} {
+            set driver [$pin getInst]
+          }
+        }
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+        set net "NULL"
+        foreach pin [$driver getITerms] {
+          if {[$pin getIoType] eq "INPUT" && [[$pin getMTerm] getSigType] eq "SIGNAL"} {
+            set net [$pin getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "clamp enables: $held nets kept free of repair"
+}
+
 # each lane's named cells: over their own lane or elsewhere in the channel
 proc report_lane_cells {} {
   set lanes [dict create]

@@ -2,6 +2,7 @@ source flow/top_corners.tcl
 
 read_db $build/cts.odb
 hold_lane_output_nets
+hold_clamp_enable_nets
 
 set ::clock_tree_built 1
 read_constraints constraints/upl_top_func.sdc
