@@ -266,13 +266,20 @@ set_propagated_clock [all_clocks]
 # each lane is one clock pin. On the first layout of 2.2, pb_err[7] had 36.6 ps of hold at FF in
 # this session and 9.2 ps flat, so the routed repair holds these outputs to PATTERN_HOLD_ALLOWANCE
 # more, as a negative minimum output delay. It holds in the repair only; the SDC keeps the
-# specification's budget.
+# specification's budget. The scan outputs in clk_core share the reference, and their last flops
+# are top registers, about 100 ps earlier at SS than the lanes' registers that set the flat mean.
+# On the first 2.3 layout scan_out[4] had 1.5 ps of hold flat at SS, and 30 ps here added nothing,
+# so they take SCAN_OUT_HOLD_ALLOWANCE.
 set pattern_block [get_ports {pb_lock[*] pb_err_valid[*] pb_err[*]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7]}]
 if {$::env(ROUTED_REPAIR) ne ""} {
   set_max_transition 200 [current_design]
   set_output_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(PATTERN_HOLD_ALLOWANCE)}] $pattern_block
+  set_output_delay {*}[at_mean_arrival clk_core] -min [expr {-$::env(SCAN_OUT_HOLD_ALLOWANCE)}] $core_scan_out
   source $::env(ROUTED_REPAIR)
   set_output_delay {*}[at_mean_arrival clk_core] -min 0 $pattern_block
+  set_output_delay {*}[at_mean_arrival clk_core] -min 0 $core_scan_out
   extract_for_timing $rules $build/route.spef
 }
 
