@@ -542,3 +542,37 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,420 um2 outline, die 135,862 um2
+   * - ``lane_signoff_4``
+     - lane ``e7bca40fee29``
+     - whole sign-off run of the 2.3 lane (tie walk, weighing) with ``--record``, after a first run at
+       53% utilization failed ``die_area_um2`` (13,991 um2 against 13,720): SIGNOFF PASS, 28 checks,
+       IR on VDDL 0.47% at 24.3 mW; mutants 26 of 30, 16 of 20
+     - +63.4 lane (sign-off)
+     - 0
+     - +16.0 lane (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,534 um2 outline
+   * - ``top_signoff_5``
+     - lane ``e7bca40fee29``, top ``f34ec28912df``
+     - whole sign-off run of the first 2.3 top with ``--record``: SIGNOFF FAIL on the setup goal, +24.3
+       ps on ``rst_core_n`` to ``pb_lock[0]`` through two hold buffers on a clamp enable; a second
+       layout without them failed flat timing's hold bar at ``scan_out[4]`` (+1.5 ps, SS), and its run
+       was stopped
+     - +24.3 top (sign-off)
+     - 0
+     - +11.3 top (sign-off, FF)
+     - 0
+     - 0
+     - die 136,886 um2
+   * - ``top_signoff_6``
+     - lane ``e7bca40fee29``, top ``f34ec28912df``
+     - whole sign-off run of the third 2.3 top at ``830b20b`` with ``--record``: SIGNOFF PASS, 29
+       checks, every goal met (VDDL 1.20%, VSS 1.08%, VDD 0.53%); flat timing passes every corner and
+       mode
+     - +74.2 top (sign-off), +56.2 flat
+     - 0
+     - +10.8 top (sign-off, FF), +13.1 flat
+     - 0
+     - 0
+     - die 136,886 um2
