@@ -399,17 +399,17 @@ place on a scan chain like every other flip-flop.
      - supply
    * - lane
      - 30, less the points over the SRAMs and their keep-out
-     - 360 and 60, 1.35% of the lane's other cells
+     - 360 and 60, 1.20% of the lane's other cells
      - 20 x 15 um
      - VDDL
    * - top
      - 32, one row in the north channel and one in the south channel
-     - 384 and 64, 1.49% of the top's other cells
+     - 384 and 64, 1.59% of the top's other cells
      - 70 um along each channel
      - VDD, outside the lanes and their 0.54 um halo
 
 Every cell of a level lies within 45 um (Manhattan, cell centre to cluster centre) of a cluster; in
-release 2.0 the farthest lies 39.9 um from one in the lane and 39.3 um at the top. The top's clusters
+release 2.3 the farthest lies 40.5 um from one in the lane and 39.7 um at the top. The top's clusters
 stand in the always-on rows, beside each lane's clamps and register arrays.
 
 In each cluster the low tie drives the inputs of the AND2, OR2, buffer and AO22 cells, and the high

@@ -355,7 +355,7 @@ Floorplan
 
 The block is a strip between the SerDes row (south) and the pattern block (north). Sizes below come from the first synthesis at full size and the placed layouts of both levels.
 
-A lane synthesizes to 25,816 cells (6,250 registers) and 6,660 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 55% utilization and 1.2:1 its core is 125.1 x 104.2 um, and with a 1.08 um margin the lane is 127.2 x 106.4 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
+A lane synthesizes to 25,812 cells (6,250 registers) and 6,660 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 55% utilization and 1.2:1 its core is 125.1 x 104.2 um, and with a 1.08 um margin the lane is 127.2 x 106.4 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +373,7 @@ A lane synthesizes to 25,816 cells (6,250 registers) and 6,660 um2 with its four
    * - die
      - 1,109.4 x 123.4 um, 9.0 to 1
 
-The width is 8 x 127.2 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,825 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
+The width is 8 x 127.2 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,817 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
 
 The outline is bounded by two goals on ``die_area_um2``, set at the RTL freeze. The frozen lane holds 6,865 um2 of cells and SRAMs after the scan swap, which at 53% utilization and 1.2:1 with the 1.08 um core margin is 127.1 x 105.8 um. With 2% more for row and track rounding a lane may take at most 13,720 um2 (128.3 x 106.9 um at 1.2:1). Eight such lanes in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 148,500 um2. The floorplan check holds the lane to its utilization setting +- 2, so the lane's outline follows its cell area and the goal catches a lane that grows by more than the rounding allowance. The tie walk and the weighing of release 2.3 added 288 um2 of cells, which at 53% made the lane 129.5 x 108.0 um (13,991 um2) and failed the goal, so the lane is placed at 55% (13,534 um2).
 

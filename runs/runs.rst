@@ -576,3 +576,14 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - die 136,886 um2
+   * - ``make_signoff_14``
+     - lane ``e7bca40fee29``, top ``f34ec28912df``
+     - ``make release`` from a clean checkout of ``e8ce521``, release 2.3: SIGNOFF PASS in release mode
+       at the lane and the top on the same layouts byte for byte, and all 53 steps passed, so release
+       2.3 is signed off
+     - +63.4 lane, +74.2 top (sign-off), +56.2 flat
+     - 0
+     - +16.0 lane, +10.8 top (sign-off, FF), +13.1 flat
+     - 0
+     - 0
+     - lane 13,534 um2 outline, die 136,886 um2
