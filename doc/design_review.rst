@@ -301,7 +301,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Tests of 2.2: a pattern of a word A 20 times, a word B, A 21 times and B (P = 2,752) never locks. Every stretch of 16 words occurs at two phases, so every round ties, and the block placement of 2.2 moves the blocks through the pattern without any block telling the two places apart.
      - high
      - A tie is resolved over a whole period rather than started again (Specification, Tracking). The tracker keeps one tied candidate as its hypothesis, named by an offset that is constant along the stream. A hypothesis that is tied in W rounds in a row, whose blocks cover more than P bits, is accepted. One that is not tied moves on to the next tied offset in increasing order. On an error-free link the true phase is tied in every round, so the walk reaches it and accepts it within (m + 1) W rounds of the first tie.
-     - lane ``preamble`` (``test_ties``); model ``test_tie_walk_locks_two_word_pattern``, ``test_tie_walk_steps_up_to_true_offset``
+     - lane ``preamble`` (``test_ties``), ``reset`` (``walk_rounds_case``: a walk shorter than W would accept a wrong phase); model ``test_tie_walk_locks_two_word_pattern``, ``test_tie_walk_steps_up_to_true_offset``
    * - V2
      - Tests of 2.2: a square wave of 1,024 ones and 1,024 zeros whose falling edge comes one bit late after the capture loses its lock in one of four runs. The recurrence watch starts a search, a block that holds the late edge and not the other one fits the phase one bit on and rejects the learned phase, and a confirmed phase other than the checker's is taken over as a slip, although it has as many wrong bits a period.
      - medium
@@ -311,7 +311,7 @@ The plan was reviewed against the requirements before design work began. Each fi
      - Review of the 2.3 plan: weighing on blocks placed as in a round, 897 to 960 bits apart, counts the bits where the blocks overlap twice. With the late edge in an overlap and the other edge outside one, the phase one bit on reads better and the slip of V2 remains.
      - high
      - The weighing counts exactly P consecutive pattern bits. Each block starts at the live word that holds the next bit to count and masks the bits before it, and the last block masks the bits after the P-th.
-     - model ``test_weighing_counts_one_period``; lane ``square`` (``test_late_edge``)
+     - model ``test_weighing_counts_one_period``; lane ``square`` (``test_late_edge``), ``commands`` (``weighing_edge``: a block that starts inside a word), ``slip_p20`` (``weighing_last_bit``: a weighing that ends inside a word)
    * - W2
      - Review of the 2.3 plan: a walk that accepts a tied candidate at once would accept a phase next to the true one of a slow square wave at TOLERANCE 2 whenever a block lies inside a run. A walk that weighs each tied pair over a period costs up to a thousand weighings for a square wave with runs of 2,048 bits.
      - high

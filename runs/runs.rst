@@ -587,3 +587,25 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,534 um2 outline, die 136,886 um2
+   * - ``mutants_5``
+     - lane ``e7bca40fee29``
+     - three lane bench cases for the survivors of the 2.3 draw: a weighing block that starts inside a
+       word (#3), a weighing that ends on bit 30 of its last word (#20), a walk that accepts after W - 2
+       (#15); lane draw 29 of 30 and 16 of 20 (26 and 16 before)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ``lane_signoff_5``
+     - lane ``e7bca40fee29``
+     - whole sign-off run of the 2.3 lane with the bench of ``4741e78`` and ``--record``: SIGNOFF PASS,
+       28 checks, recorded figures unchanged, final DEF that of ``lane_signoff_4``; coverage 100% and
+       99.7%, mutants 29 of 30, 16 of 20
+     - +63.4 lane (sign-off)
+     - 0
+     - +16.0 lane (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,534 um2 outline
