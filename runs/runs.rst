@@ -609,3 +609,14 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,534 um2 outline
+   * - ``make_signoff_15``
+     - lane ``e7bca40fee29``, top ``f34ec28912df``
+     - ``make release`` from a clean checkout of ``57f6a59``, release 2.3 with the lane bench's three
+       cases for the draw's survivors: SIGNOFF PASS in release mode at the lane and the top on the
+       layouts of ``make_signoff_14`` byte for byte, and all 53 steps passed
+     - +63.4 lane, +74.2 top (sign-off), +56.2 flat
+     - 0
+     - +16.0 lane, +10.8 top (sign-off, FF), +13.1 flat
+     - 0
+     - 0
+     - lane 13,534 um2 outline, die 136,886 um2
