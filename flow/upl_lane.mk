@@ -1,7 +1,7 @@
 # settings of the lane's flow, by stage; flow.mk exports them to the scripts
 
 # floorplan
-export CORE_UTILIZATION = 55
+export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 1.2
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0

@@ -9,6 +9,9 @@ SRAM = "fakeram_256x64"
 SOUTH_PORTS = re.compile(r"^gb_(valid|data\[\d+\])$")
 PIN_LAYERS = {"M4", "M5"}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+# the lane's utilization (Specification, Floorplan); the flow's setting must be it, and the placed
+# lane must come within the tolerance of it
+REQUIRED_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_TOLERANCE = 0.5
 LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
@@ -118,9 +121,15 @@ def check_utilization(report, design, sizes, settings):
     core_area = (x1 - x0) * (y1 - y0) / units ** 2
     used = sum(sizes[master][0] * sizes[master][1] for master, *_ in design["components"].values() if master in sizes)
     utilization = 100 * used / core_area
-    target = float(settings["CORE_UTILIZATION"])
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of {core_area:.0f} um2, target {target:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+    setting = float(settings["CORE_UTILIZATION"])
+    problems = []
+    if setting != REQUIRED_UTILIZATION:
+        problems.append(f"the flow's CORE_UTILIZATION is {setting:g}%, not the required {REQUIRED_UTILIZATION:.0f}%")
+    if abs(utilization - REQUIRED_UTILIZATION) > UTILIZATION_TOLERANCE:
+        problems.append(f"placed {utilization:.1f}% of {core_area:.0f} um2, not {REQUIRED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}")
+    report.check("utilization", not problems,
+                 f"{utilization:.1f}% of {core_area:.0f} um2, setting {setting:g}%, required "
+                 f"{REQUIRED_UTILIZATION:.0f}% +- {UTILIZATION_TOLERANCE:.0f}" if not problems else "; ".join(problems))
 
 
 def macro_boxes(design, sizes):
