@@ -1,10 +1,10 @@
 Integration notes
 =================
 
-``upl_top`` is delivered as a hardened block of 1,109.4 x 123.4 um with its own power grid up to M9.
+``upl_top`` is delivered as a hardened block of 1,130.1 x 125.0 um with its own power grid up to M9.
 Chip integration places it whole between the SerDes row (south) and the pattern block (north), joins
 its supplies at M9 under the bumps and times it by its Liberty views. The eight lanes inside it are one
-hardened partition, ``upl_lane`` (127.2 x 106.4 um), whose views are delivered too, for flat timing and
+hardened partition, ``upl_lane`` (129.5 x 108.0 um), whose views are delivered too, for flat timing and
 for debug. The ports and registers are specified in the interface document (Interface), and the
 function, structure and budgets in the specification (Aspidiske-UPL specification). Each statement
 below names the check that backs it, and the section Checks lists them.

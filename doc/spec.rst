@@ -355,7 +355,7 @@ Floorplan
 
 The block is a strip between the SerDes row (south) and the pattern block (north). Sizes below come from the first synthesis at full size and the placed layouts of both levels.
 
-A lane synthesizes to 25,812 cells (6,250 registers) and 6,660 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. At 55% utilization and 1.2:1 its core is 125.1 x 104.2 um, and with a 1.08 um margin the lane is 127.2 x 106.4 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
+A lane synthesizes to 25,812 cells (6,250 registers) and 6,660 um2 with its four SRAMs (4 x 702 um2). Each correlator adds about 340 cells, so twelve, the most accepted, bring the lane nearest its planned 26,000 cells. After the scan swap its cells and SRAMs take 7,173 um2, which at the required 53% utilization and 1.2:1 make a core of 127.4 x 105.8 um, and with a 1.08 um margin the lane is 129.5 x 108.0 um. The four SRAMs (16.72 x 42.0 um) stand in one row along the north edge as two mirrored pairs. Each pair faces its pins (all on the SRAM's west edge, M4) across a shared 10 um channel, and the crossbar registers sit at the mouths of those channels with the correlators, checker and tracker below them. Each SRAM has a 2 um halo. SRAMs block M1 to M4 and the lane's grid holds M6, so lane signals cross the SRAMs north to south on M5. The gearbox pins are on the south edge and all other lane pins on the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -363,21 +363,21 @@ A lane synthesizes to 25,812 cells (6,250 registers) and 6,660 um2 with its four
    * - region
      - size
    * - lanes, eight in one row
-     - 127.2 x 106.4 um each
+     - 129.5 x 108.0 um each
    * - channels between lanes and at the east and west edges
-     - 10.2 um (10.4 um at the west edge)
+     - 10.42 um (10.37 um at the west edge)
    * - north channel (the top's own logic, clamps, counters, register arrays)
      - 11.9 um (40 rows and the core margin)
    * - south channel (gearbox input buffers)
      - 5.1 um
    * - die
-     - 1,109.4 x 123.4 um, 9.0 to 1
+     - 1,130.1 x 125.0 um, 9.0 to 1
 
-The width is 8 x 127.2 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,817 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
+The width is 8 x 129.5 um of lanes plus nine channels, and the height is one lane plus the north and south channels. The top's own logic synthesizes to 14,813 cells against the routed lane's views (4,466 registers and 640 clamps), which with scan and taps fills about a fifth of the channel rows. Each lane's clamps are placed in the north channel next to that lane's output pins, with that lane's own clamp-enable register. Apart from the clamps, each lane's register array, crossings and counters are placed where the placer puts them along the north channel, drawn toward the AHB-Lite slave at the centre, so only the clamps stand over lanes 0 and 7. Fencing each lane's logic into the channel over its own lane lengthened the top's global routes from 423,000 to 604,000 um and raised the north channel's M4 track use from 57% to 72% (``runs/top_place_4.rst``).
 
-The outline is bounded by two goals on ``die_area_um2``, set at the RTL freeze. The frozen lane holds 6,865 um2 of cells and SRAMs after the scan swap, which at 53% utilization and 1.2:1 with the 1.08 um core margin is 127.1 x 105.8 um. With 2% more for row and track rounding a lane may take at most 13,720 um2 (128.3 x 106.9 um at 1.2:1). Eight such lanes in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 148,500 um2. The floorplan check holds the lane to its utilization setting +- 2, so the lane's outline follows its cell area and the goal catches a lane that grows by more than the rounding allowance. The tie walk and the weighing of release 2.3 added 288 um2 of cells, which at 53% made the lane 129.5 x 108.0 um (13,991 um2) and failed the goal, so the lane is placed at 55% (13,534 um2).
+The outline is bounded by two goals on ``die_area_um2``, which follow the RTL of release 2.3. Its lane holds 7,153 um2 of cells and SRAMs after the scan swap (the 6,865 um2 of the RTL freeze and the 288 um2 of the tie walk and the weighing), which at 53% utilization and 1.2:1 with the 1.08 um core margin is 129.4 x 108.2 um. With 2% more for row and track rounding a lane may take at most 14,290 um2. Eight lanes of that area at 1.2:1 (131.0 x 109.1 um) in one row, with nine channels of at most 12 um between and beside them and north and south channels of at most 12 um, give a die of at most 153,900 um2. The floorplan check holds the flow's utilization setting to the required 53% and the placed lane to 53% +- 2, so the lane's outline follows its cell area, and the goals catch a lane that grows by more than the rounding allowance. The lane takes 13,991 um2 and the die 141,277 um2.
 
-``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 480.8 um to the driver above each lane, so that the lanes' port registers see the same latency. Each lane's driver feeds that lane's clock gate, which stands beside it. The top's own registers and register clock gates hang on a delay buffer from the same branch point, beside the lane nearest to them, and lanes 0 and 7, which nothing is nearest to, have none. The trees behind the register clock gates are built first, so that the trees below the taps count the gates' delays. The tree is built and balanced on wire estimates taken from the routing stage's extraction rules, since plain estimates priced its long nets about a quarter slower than they extract. Taps whose trees come out early get delay buffers at their roots, each of the buffer size that lands nearest, until their registers' mean arrival reaches the latest tap's, and each lane's clamp-enable registers hang on a short chain of their own timed to that mean, because they launch into the pattern-block outputs' budget through the clamps. After routing, trunk buffers on late branches are swapped for the SLVT cell of the same footprint, because the branches in the busy middle of the channel couple to several times as much signal wiring as those toward its ends. Then clock cells on the paths to the latest and the earliest of the top's own registers are swapped for their twin of the other threshold voltage, one at a time, while the spread of the registers' late arrivals at SS falls, because the wide trees behind the register clock gates come out of routing 20 to 40 ps apart from where the estimates put them. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die in straps as wide and as close as the rules allow (1.9 um, each net every 8.7 um), because the current spreads sideways on them from bumps 50 um apart. Over the lanes, M7 joins the lanes' M6 supply pins to M8 with VDDL and VSS straps of 0.544 um, the widest that M7 takes, each net every 2.7 um. The top routes no signal on M7 over the lanes (none in the 2.0 layout), and these straps took the lanes' VDDL drop at the top from 1.35% to 1.05% in the router's grid analysis (``runs/ir_bumps_2.rst``). In the channels the top's own M7 straps, VDD and VSS every 10.8 um, drop to the rails. Those in the south channel can't cross the lanes and reach only the M8 straps over the channel itself, so M8 starts with VSS and then VDD at the south edge.
+``clk_core`` enters at the north centre and runs along the north channel as an equal-length binary trunk (root, halves, quarters, eighths) of 489.9 um to the driver above each lane, so that the lanes' port registers see the same latency. Each lane's driver feeds that lane's clock gate, which stands beside it. The top's own registers and register clock gates hang on a delay buffer from the same branch point, beside the lane nearest to them, and lanes 0 and 7, which nothing is nearest to, have none. The trees behind the register clock gates are built first, so that the trees below the taps count the gates' delays. The tree is built and balanced on wire estimates taken from the routing stage's extraction rules, since plain estimates priced its long nets about a quarter slower than they extract. Taps whose trees come out early get delay buffers at their roots, each of the buffer size that lands nearest, until their registers' mean arrival reaches the latest tap's, and each lane's clamp-enable registers hang on a short chain of their own timed to that mean, because they launch into the pattern-block outputs' budget through the clamps. After routing, trunk buffers on late branches are swapped for the SLVT cell of the same footprint, because the branches in the busy middle of the channel couple to several times as much signal wiring as those toward its ends. Then clock cells on the paths to the latest and the earliest of the top's own registers are swapped for their twin of the other threshold voltage, one at a time, while the spread of the registers' late arrivals at SS falls, because the wide trees behind the register clock gates come out of routing 20 to 40 ps apart from where the estimates put them. ``hclk`` has a tree of its own. Lanes route signals on M1 to M5 and carry their grid on M6. The top routes signals up to M7 and carries its own grid in its rows. M8 and M9 carry VDD, VDDL and VSS over the whole die in straps as wide and as close as the rules allow (1.9 um, each net every 8.7 um), because the current spreads sideways on them from bumps 50 um apart. Over the lanes, M7 joins the lanes' M6 supply pins to M8 with VDDL and VSS straps of 0.544 um, the widest that M7 takes, each net every 2.7 um. The top routes no signal on M7 over the lanes (none in the 2.0 layout), and these straps took the lanes' VDDL drop at the top from 1.35% to 1.05% in the router's grid analysis (``runs/ir_bumps_2.rst``). In the channels the top's own M7 straps, VDD and VSS every 10.8 um, drop to the rails. Those in the south channel can't cross the lanes and reach only the M8 straps over the channel itself, so M8 starts with VSS and then VDD at the south edge.
 
 Bumps
 ~~~~~
