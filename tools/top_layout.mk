@@ -6,6 +6,10 @@ TOP_CTS_TOOL_ARGS = -max_skew $(TOP_CTS_MAX_SKEW)
 # repair on the extracted routed top, which reroutes and extracts again
 TOP_ROUTED_REPAIR = tools/top_routed_repair.tcl
 
+# the same repair on the routed top with scan_en and test_mode free, for the slew of the scan enable
+# nets alone: no hold repair, and setup only where it misses
+TOP_ROUTED_SCAN_REPAIR = tools/top_routed_scan_repair.tcl
+
 # settings kept in the placed database for every later stage
 TOP_PLACE_TOOL_SETTINGS = tools/top_place_settings.tcl
 
