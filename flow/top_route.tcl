@@ -283,6 +283,22 @@ if {$::env(ROUTED_REPAIR) ne ""} {
   extract_for_timing $rules $build/route.spef
 }
 
+# Sign-off measures slew on the scan enable nets, which case analysis holds constant in every mode, so
+# the routed repair above leaves them as repair_scan_slew buffered them on the global routes. On the
+# top of the lane at 53%, sign-off read 14 pins of the scan enable tree over the 320 ps limit at SS
+# (up to 368 ps, where this session read 350 ps). So the routed top is repaired once more with
+# scan_en and test_mode free, to the same 200 ps.
+if {$::env(ROUTED_SCAN_REPAIR) ne ""} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition 200 [current_design]
+  source $::env(ROUTED_SCAN_REPAIR)
+  delete_clock [all_clocks]
+  read_constraints constraints/upl_top_func.sdc
+  set_propagated_clock [all_clocks]
+  extract_for_timing $rules $build/route.spef
+}
+
 puts "drc [count_violations $build/route_drc.rpt]"
 report_scan_slew
 
