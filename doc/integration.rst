@@ -399,7 +399,7 @@ place on a scan chain like every other flip-flop.
      - supply
    * - lane
      - 30, less the points over the SRAMs and their keep-out
-     - 360 and 60, 1.20% of the lane's other cells
+     - 360 and 60, 1.21% of the lane's other cells
      - 20 x 15 um
      - VDDL
    * - top

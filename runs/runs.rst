@@ -620,3 +620,27 @@ tree synthesis (ideal clocks), so hold figures are before any repair. Area is ce
      - 0
      - 0
      - lane 13,534 um2 outline, die 136,886 um2
+   * - ``lane_signoff_6``
+     - lane ``e7bca40fee29``
+     - the 2.3 RTL placed at the required 53% utilization (``90f5d14``), laid out once, and the whole
+       sign-off run of it with ``--record``: SIGNOFF PASS, 28 checks, every goal met (outline 13,991 um2
+       against at most 14,290); the floorplan check fails on the 55% lane of ``8798bd9`` and passes
+       here (placed 54.7%)
+     - +51.7 lane (sign-off)
+     - 0
+     - +16.2 lane (sign-off, FF)
+     - 0
+     - 0
+     - lane 13,991 um2 outline
+   * - ``top_signoff_7``
+     - lane ``e7bca40fee29``, top ``f34ec28912df``
+     - the 2.4 top around the 53% lane at ``0d1ba0a``, with the scan enable nets' slew repaired on the
+       routed top after a timing-group run failed ``electrical`` on 14 scan enable pins, and the whole
+       sign-off run with ``--record``: SIGNOFF PASS, 29 checks, every goal met (VDDL 1.24%, VSS 1.00%,
+       VDD 0.51%, port skew 30.1 ps); flat timing passes every corner and mode
+     - +71.3 top (sign-off), +32.8 flat
+     - 0
+     - +11.8 top (sign-off, FF), +13.0 flat
+     - 0
+     - 0
+     - die 141,275 um2
