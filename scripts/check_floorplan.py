@@ -13,6 +13,10 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 # lane must come within the tolerance of it
 REQUIRED_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 2.0
+# buffers and inverters that a chain may pass between two of its cells: a chain that rides on a
+# functional net reaches its next SI through that net's repair tree, which in the top's early layout
+# of release 2.4 took 9 levels from the core reset synchronizer to chain 1's next flip-flop
+BUFFER_DEPTH = 16
 CHANNEL_TOLERANCE = 0.5
 LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef"]
 ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -231,7 +235,7 @@ def follow_chain(design, connections, chain, step):
         found = []
         for inst, pin in loads.get(net, []):
             master = components.get(inst, ("",))[0]
-            if pin == "A" and re.match(r"^(BUF|HB|INV)", master) and depth < 8:
+            if pin == "A" and re.match(r"^(BUF|HB|INV)", master) and depth < BUFFER_DEPTH:
                 found += reached(nets.get((inst, "Y")), depth + 1)
             else:
                 found.append((inst, pin))
